@@ -636,7 +636,7 @@ def build_threshold(sat):
 
     # Register range checks in traffic
     check = START_CYCLE + 300
-    register = model.config_to_register(step(EG, JET, top))
+    register = model.config_to_register(run.sets[0][0])
     run.command(check, OP_WRITE, STEP0 | (1 << 16), model.config_to_register(step(MU, TAU, top + 1)))
     run.command(check, OP_READ, STEP0, register)
     run.command(check, OP_WRITE, STEP0 | (1 << 16), model.config_to_register(step(MU, TAU, 1000)))
