@@ -5,7 +5,7 @@
   "clocks": [{"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {"top": "olr_tile_tb", "files": ["tb/olr_tile_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 10,
-            "plusargs": ["+test=vectors", "+test=control"]},
+            "plusargs": ["+test=vectors", "+test=control", "+test=pairs", "+test=reset"]},
   "spec": "doc/specification.rst",
   "model": "model/olr_model.py",
   "macros": [],

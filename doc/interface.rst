@@ -385,7 +385,7 @@ Tile timing:
 - A word on the west pins in cycle c, with casc_in_valid high, is on the east pins in cycle c + 4 with
   casc_out_valid high for one cycle. casc_in_update travels the same way, with or without valid.
 - Words with valid or update set must be at least 4 cycles apart at the west pins.
-- casc_out holds its last word while casc_out_valid is low. It is undefined until the first word has passed.
+- casc_out holds its last word while casc_out_valid is low, except at a reset edge that meets a word in E2, where E3 still loads that word while valid is cleared. It is undefined until the first word has passed.
 - The active step changes in the edge that captures casc_in_update = 1, so that word and every later one use the
   new step.
 - cfg_in_data and cfg_in_shift reach cfg_out_data and cfg_out_shift 2 cycles later. While the registered shift bit
