@@ -1,0 +1,157 @@
+source [file join [file dirname [info script]] .. .. flow platform.tcl]
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set view $::env(VIEW)
+set out $::env(OUT)
+
+foreach name {TOP_NETLIST TOP_SPEF} {
+    if {![file isfile $::env($name)]} {
+        error "$name: no file $::env($name)"
+    }
+}
+
+# LIBRARIES AND NETLISTS
+# One corner per session. In the flat view the tile netlist is linked under each u_tile_k and gets its own
+# SPEF under that path; in the model view each tile is its Liberty view.
+foreach file [liberty_files $corner] {
+    read_liberty $file
+}
+read_liberty $lib_dir/fakeram7_256x32.lib
+if {$view eq "flat"} {
+    foreach name {TILE_NETLIST TILE_SPEF} {
+        if {![file isfile $::env($name)]} {
+            error "$name: no file $::env($name)"
+        }
+    }
+    read_verilog $::env(TILE_NETLIST)
+} elseif {$view eq "model"} {
+    if {![file isfile $::env(TILE_LIB)]} {
+        error "TILE_LIB: no file $::env(TILE_LIB)"
+    }
+    read_liberty $::env(TILE_LIB)
+} else {
+    error "VIEW must be flat or model, not $view"
+}
+read_verilog $::env(TOP_NETLIST)
+link_design olr_top
+
+set tiles [lsort -dictionary [lmap cell [get_cells u_tile_*] {get_full_name $cell}]]
+if {[llength $tiles] != 8} {
+    error "found [llength $tiles] tile instances, not 8"
+}
+
+# PARASITICS
+read_spef $::env(TOP_SPEF)
+if {$view eq "flat"} {
+    foreach tile $tiles {
+        read_spef -path $tile $::env(TILE_SPEF)
+    }
+}
+
+# CONSTRAINTS
+# The clocks are propagated once the top has its tree (clock buffers named clkbuf_*), as in the flow.
+set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
+read_sdc constraints/olr_top.$mode.sdc
+puts "Boundary slack: $view view, mode $mode, corner $corner, clock tree built: $::clock_tree_built"
+
+# RECEIVING PINS
+# The slack of a boundary pin is the worst slack at the leaf pins that load the boundary net on the receiving
+# side. Every path through the pin reaches one of them, and no other path does, in either view.
+proc inside_loads {net_name} {
+    set loads {}
+    set net [get_nets -quiet $net_name]
+    if {[llength $net] == 0} {
+        return {}
+    }
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+            lappend loads $pin
+        }
+    }
+    return $loads
+}
+
+proc receiving_loads {boundary} {
+    set name [get_full_name $boundary]
+    if {[get_property $boundary direction] eq "input"} {
+        if {[get_property $boundary is_hierarchical]} {
+            return [inside_loads $name]
+        }
+        return [list $boundary]
+    }
+    set loads {}
+    foreach net [get_nets -quiet -of_objects $boundary] {
+        foreach pin [get_pins -of_objects $net] {
+            if {[get_full_name $pin] eq $name || [get_property $pin direction] ne "input"} {
+                continue
+            }
+            if {[get_property $pin is_hierarchical]} {
+                lappend loads {*}[inside_loads [get_full_name $pin]]
+            } else {
+                lappend loads $pin
+            }
+        }
+    }
+    return $loads
+}
+
+proc worst {pins property} {
+    set worst INF
+    foreach pin $pins {
+        set slack [get_property $pin $property]
+        if {$slack ne "INF" && ($worst eq "INF" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc slack_text {slack} {
+    if {$slack eq "INF"} {
+        return INF
+    }
+    return [format %.2f $slack]
+}
+
+# BOUNDARY SLACK
+# Tile inputs cover tile-to-tile and top-to-tile paths. Tile outputs are listed only where the top receives
+# them, because a neighbour's input already stands for the others.
+set stream [open $out w]
+puts $stream "# pin class setup_ps hold_ps"
+foreach tile $tiles {
+    foreach boundary [get_pins $tile/*] {
+        set port [string range [get_full_name $boundary] [string length $tile/] end]
+        if {$port in {core_clk VDD VSS}} {
+            continue
+        }
+        set direction [get_property $boundary direction]
+        set class ""
+        if {$direction eq "input"} {
+            set class top-to-tile
+            foreach net [get_nets -quiet -of_objects $boundary] {
+                foreach pin [get_pins -of_objects $net] {
+                    if {[get_property $pin direction] eq "output" && [string match u_tile_* [get_full_name $pin]]} {
+                        set class tile-to-tile
+                    }
+                }
+            }
+        } else {
+            set loads [receiving_loads $boundary]
+            if {[llength $loads] == 0} {
+                continue
+            }
+            if {[llength [lsearch -all -inline -not [lmap pin $loads {get_full_name $pin}] u_tile_*]] == 0} {
+                continue
+            }
+            set class tile-to-top
+        }
+        set loads [receiving_loads $boundary]
+        if {[llength $loads] == 0} {
+            puts $stream "$tile/$port $class NONE NONE"
+            continue
+        }
+        puts $stream "$tile/$port $class [slack_text [worst $loads slack_max]] [slack_text [worst $loads slack_min]]"
+    }
+}
+close $stream
+puts "Boundary slack written to $out"

@@ -1,0 +1,17 @@
+// Clock gate model of the kit's ICGx2 cell: a latch open while CLK is low, then an AND.
+module ICGx2_ASAP7_75t_L (
+  output GCLK,
+  input  ENA,
+  input  SE,
+  input  CLK
+);
+
+  reg enable_latched;
+
+  always @(CLK or ENA or SE) begin
+    if (!CLK) enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
