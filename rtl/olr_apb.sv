@@ -197,7 +197,6 @@ module olr_apb
       offset_tau <= 5'd2;
       offset_jet <= 5'd2;
       offset_mu <= 5'd2;
-      step_settings <= '0;
     end else if (start) begin
       if (write_ref) begin
         ref_class <= apb_pwdata[1:0];
@@ -208,10 +207,25 @@ module olr_apb
         offset_jet <= apb_pwdata[20:16];
         offset_mu <= apb_pwdata[28:24];
       end
-      if (write_step) begin
-        step_settings[STEP_W * step_index +: STEP_W] <= {apb_pwdata[16], apb_pwdata[13:0]};
+    end
+  end
+
+  // STEP REGISTERS
+  // Every step has its own register and write enable. A write through a variable part-select of
+  // step_settings is avoided because Yosys turns it into a part-select with a negative start, and
+  // the netlist simulation then reads it as zero.
+  for (genvar k = 0; k < NUM_TILE; k++) begin : g_step
+    logic [STEP_W-1:0] step;
+
+    always_ff @(posedge apb_clk) begin
+      if (!rst_n) begin
+        step <= '0;
+      end else if (start && write_step && (step_index == 3'(k))) begin
+        step <= {apb_pwdata[16], apb_pwdata[13:0]};
       end
     end
+
+    assign step_settings[STEP_W * k +: STEP_W] = step;
   end
 
   // HANDSHAKE
