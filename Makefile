@@ -4,10 +4,12 @@ SHELL := /bin/bash
 
 OPENROAD := openroad -threads 8 -no_init -no_splash -exit
 PYTHON_EXE ?= python3
-PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PLATFORM_LEF := $(PLATFORM_DIR)/lef
 
 .PHONY: all ci olr_tile olr_tile-synth olr_tile-floorplan olr_tile-pdn olr_tile-pins olr_tile-place \
-	olr_tile-picture olr_tile-bench olr_tile-early olr_tile-clean
+	olr_tile-cts olr_tile-route olr_tile-final olr_tile-views olr_tile-clock olr_tile-picture olr_tile-signoff \
+	olr_tile-bench olr_tile-early olr_tile-clean
 
 all: olr_tile
 
@@ -23,6 +25,11 @@ olr_tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
 olr_tile-pdn: $(TILE_BUILD)/3_pdn.odb
 olr_tile-pins: $(TILE_BUILD)/3_pins.odb
 olr_tile-place: $(TILE_BUILD)/4_place.odb
+olr_tile-cts: $(TILE_BUILD)/5_cts.odb
+olr_tile-route: $(TILE_BUILD)/6_route.odb
+olr_tile-final: $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/6_final.png
+olr_tile-signoff: $(TILE_BUILD)/6_final.gds
+	signoff run signoff/olr_tile.toml --out build/signoff_tile
 olr_tile-picture: $(TILE_BUILD)/4_place.png
 
 # ABC maps for 700 ps, a little under the 735 ps that each stage leaves to logic and wire at the slow corner,
@@ -49,9 +56,52 @@ $(TILE_BUILD)/4_place.odb: $(TILE_BUILD)/3_pins.odb $(TILE_FLOW)/place.tcl flow/
 	$(OPENROAD) $(TILE_FLOW)/place.tcl > $(TILE_BUILD)/place.log 2>&1 || (tail -20 $(TILE_BUILD)/place.log; exit 1)
 	cat $(TILE_BUILD)/reports/place_summary.txt
 
+$(TILE_BUILD)/5_cts.odb: $(TILE_BUILD)/4_place.odb $(TILE_FLOW)/cts.tcl flow/platform.tcl $(TILE_SDC)
+	$(OPENROAD) $(TILE_FLOW)/cts.tcl > $(TILE_BUILD)/cts.log 2>&1 || (tail -20 $(TILE_BUILD)/cts.log; exit 1)
+	cat $(TILE_BUILD)/reports/cts_summary.txt
+
+$(TILE_BUILD)/6_route.odb: $(TILE_BUILD)/5_cts.odb $(TILE_FLOW)/route.tcl flow/platform.tcl
+	$(OPENROAD) $(TILE_FLOW)/route.tcl > $(TILE_BUILD)/route.log 2>&1 || (tail -20 $(TILE_BUILD)/route.log; exit 1)
+	cat $(TILE_BUILD)/reports/route_summary.txt
+
+# The DEF, netlist, SDC and one SPEF a corner come from the same session as the final database.
+TILE_FINAL := $(addprefix $(TILE_BUILD)/6_final,.odb .def .v .sdc _ss.spef _tt.spef _ff.spef)
+$(TILE_FINAL) &: $(TILE_BUILD)/6_route.odb $(TILE_FLOW)/finish.tcl flow/platform.tcl $(TILE_SDC)
+	$(OPENROAD) $(TILE_FLOW)/finish.tcl > $(TILE_BUILD)/finish.log 2>&1 || (tail -20 $(TILE_BUILD)/finish.log; exit 1)
+	cat $(TILE_BUILD)/reports/final_summary.txt
+
+TILE_CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TILE_CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TILE_BUILD)/6_final.gds: $(TILE_BUILD)/6_final.def $(TILE_FLOW)/stream.py
+	$(PYTHON_EXE) $(TILE_FLOW)/stream.py $(PLATFORM_DIR)/KLayout/asap7.lyt $< $@ olr_tile \
+	$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(TILE_CELL_LEFS) $(TILE_CELL_GDS) > $(TILE_BUILD)/stream.log 2>&1 \
+	|| (tail -20 $(TILE_BUILD)/stream.log; exit 1)
+	grep -E "shapes|Streamed" $(TILE_BUILD)/stream.log
+
+$(TILE_BUILD)/6_final.png: $(TILE_BUILD)/6_final.def $(TILE_FLOW)/picture.py
+	$(PYTHON_EXE) $(TILE_FLOW)/picture.py $< $@ $(TILE_CELL_LEFS)
+
 $(TILE_BUILD)/4_place.png: $(TILE_BUILD)/4_place.odb $(TILE_FLOW)/picture.py
-	$(PYTHON_EXE) $(TILE_FLOW)/picture.py $(TILE_BUILD)/4_place.def $@ \
-	$(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+	$(PYTHON_EXE) $(TILE_FLOW)/picture.py $(TILE_BUILD)/4_place.def $@ $(TILE_CELL_LEFS)
+
+# CLOCK REPORT
+# One session a corner, on the final database with its extracted parasitics, or on another database (the tree
+# database, say) with estimated ones. A limit can be tightened on the command line, for example MAX_SKEW_PS=60.
+TILE_CLOCK_DB ?= $(TILE_BUILD)/6_final.odb
+CLOCK_LIMITS := MAX_INSERTION_PS MAX_SKEW_PS MAX_PORT_OFFSET_PS MIN_E0_LEAD_PS MAX_E0_LEAD_PS
+
+olr_tile-clock: $(TILE_CLOCK_DB)
+	mkdir -p $(TILE_BUILD)/reports
+	status=0; \
+	for corner in SS TT FF; do \
+	    lower=$$(echo $$corner | tr A-Z a-z); \
+	    spef=$(if $(filter %6_final.odb,$(TILE_CLOCK_DB)),$(TILE_BUILD)/6_final_$$lower.spef); \
+	    CLOCK_DB=$(TILE_CLOCK_DB) CORNER=$$corner SPEF=$$spef $(foreach limit,$(CLOCK_LIMITS),$(limit)=$($(limit))) \
+	    $(OPENROAD) $(TILE_FLOW)/clock_report.tcl > $(TILE_BUILD)/reports/clock_$$lower.txt 2>&1 || status=1; \
+	    grep -E "^CLOCK|Error" $(TILE_BUILD)/reports/clock_$$lower.txt || true; \
+	done; \
+	exit $$status
 
 olr_tile-bench:
 	signoff run signoff/olr_tile.toml --only lock,design,bench

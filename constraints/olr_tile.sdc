@@ -26,8 +26,11 @@ if {$mode eq "shift"} {
 }
 
 # PORT DRIVERS AND LOADS
-# Each pin faces a neighbour's port buffer across the 8 um channel.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# Each pin faces a neighbour's port buffer across the 8 um channel. The timing views leave the driver out,
+# because write_timing_model would count it into every arc and the top counts its own driver again.
+if {![info exists ::tile_views] || !$::tile_views} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # PORT BUDGETS

@@ -26,9 +26,14 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
 
 # TEST MODES
+# Scan enable and test mode are static in each mode and change only while the tester holds the clocks, so the
+# scan enable feedthrough across the eight tiles is never timed as a one-cycle path.
 if {$mode eq "shift"} {
-    # Scan shift holds the scan enable and test mode high for the whole shift, so neither switches in this mode.
+    # Scan shift holds both high for the whole shift.
     set_case_analysis 1 [get_ports {scan_en test_mode}]
+} else {
+    # Functional operation holds both low.
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
 # PORT DRIVERS AND LOADS
@@ -56,15 +61,12 @@ set_output_delay {*}$apb_outside -max 4500 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # TEST PORTS
-# The tester drives test mode and chains 0 to 7 from core_clk and chain 8 from apb_clk. The scan enable reaches
-# every flop of the die, so its buffer tree takes most of the fast period and only 100 ps are left outside.
-set_input_delay {*}$core_outside -max 100 [get_ports scan_en]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+# The tester drives scan enable, test mode and chains 0 to 7 from core_clk, chain 8 from apb_clk.
 set core_chains {}
 for {set chain 0} {$chain < 8} {incr chain} {
     lappend core_chains $chain
 }
-set core_test_inputs [get_ports [concat test_mode [lmap chain $core_chains {string cat "scan_in\[$chain\]"}]]]
+set core_test_inputs [get_ports [concat scan_en test_mode [lmap chain $core_chains {string cat "scan_in\[$chain\]"}]]]
 set_input_delay {*}$core_outside -max 300 $core_test_inputs
 set_input_delay {*}$core_outside -min 0 $core_test_inputs
 set core_test_outputs [get_ports [lmap chain $core_chains {string cat "scan_out\[$chain\]"}]]
@@ -76,17 +78,21 @@ set_output_delay {*}$apb_outside -max 3000 [get_ports {scan_out[8]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[8]}]
 
 # CLOCK CROSSINGS
-# Every path between apb_clk and core_clk belongs to the request and acknowledge handshake: single bits enter
-# a two-flop synchronizer, and settings and status are held while the handshake qualifies them. The bound
-# keeps the skew between held bits below one core cycle, and hold has no meaning between asynchronous clocks.
+# Every path from apb_clk to core_clk belongs to the request and acknowledge handshake. Single bits enter a
+# two-flop synchronizer, and the settings are held while the handshake qualifies them. The bound keeps the skew
+# between held bits below one core cycle.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# The clocks are asynchronous, so hold between them has no meaning.
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# Acknowledge, core status and load_busy return to apb_clk by the same handshake and get the same bound.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# The clocks are asynchronous, so hold between them has no meaning.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
 # ASYNCHRONOUS RESETS
-# core_rst_n and apb_rst_n assert asynchronously and are released through a two-flop synchronizer in their
-# own domain (bypassed by test_mode), so they are bounded like a crossing and have no hold requirement.
 set reset_inputs [get_ports {core_rst_n apb_rst_n}]
+# core_rst_n and apb_rst_n assert asynchronously and are released through a two-flop synchronizer in their own
+# domain (bypassed by test_mode), so they are bounded like a crossing.
 set_max_delay -ignore_clock_latency 1000 -from $reset_inputs
+# An asynchronous reset has no hold requirement at the pins.
 set_false_path -hold -from $reset_inputs

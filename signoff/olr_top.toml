@@ -15,6 +15,15 @@ sdc = ["constraints/olr_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/olr_top.shift.sdc"]
 
+# TEST, CLOCK AND RESET PORTS
+# Scan ports face the tester, and the clocks and resets are driven by the chip's own buffers.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
 # MACROS
 [[macro]]
 name = "fakeram7_256x32"
@@ -27,3 +36,18 @@ lib = { slow = "build/olr_tile/views/olr_tile_ss.lib", typical = "build/olr_tile
 
 [power]
 macro_mw.fakeram7_256x32 = 3.0
+
+# MUTANTS
+# The tile is a hardened block with its own sign-off level, whose bench sweeps every pair unit at the
+# threshold edge; the top's bench reaches the 512 pair units of the eight copies only through the cascade.
+[[mutants.keep]]
+module = "olr_tile"
+reason = "hardened block, its mutants are judged at its own level by the tile bench"
+
+[[mutants.keep]]
+module = "olr_pair"
+reason = "part of the hardened tile, its mutants are judged at the tile level by the tile bench"
+
+[[mutants.keep]]
+module = "olr_tile_config"
+reason = "part of the hardened tile, its mutants are judged at the tile level by the tile bench"

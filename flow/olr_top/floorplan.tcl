@@ -121,8 +121,8 @@ set east_x [expr {$margin + $sram_width + $feeder_channel}]
 set upper_y [snap_up [expr {$middle + $sram_gap / 2}] $y_grid]
 set lower_y [expr {$upper_y - $sram_gap - $sram_height}]
 set lower_y [expr {floor($lower_y / $y_grid) * $y_grid}]
-foreach sram $srams site [list [list $west_x $upper_y MY] [list $west_x $lower_y MY] [list $east_x $upper_y R0] [list $east_x $lower_y R0]] {
-    lassign $site x y orientation
+foreach sram $srams slot [list [list $west_x $upper_y MY] [list $west_x $lower_y MY] [list $east_x $upper_y R0] [list $east_x $lower_y R0]] {
+    lassign $slot x y orientation
     place_macro -macro_name [lindex $sram 0] -location [list $x $y] -orientation $orientation
 }
 
@@ -154,31 +154,6 @@ foreach row [$block getRows] {
             odb::dbRow_destroy $row
             break
         }
-    }
-}
-
-# SIDE CHANNEL
-# The ET and quality pipeline runs along the strip from the feeder channel to the compaction unit. Wire length
-# alone would pile its stages at one end, so stage k is held in a region at k fifths of the way. The first
-# stage captures the SRAMs' read data, the last one feeds the compaction unit's buffer.
-set stages {}
-foreach inst [$block getInsts] {
-    if {[regexp {^u_side_channel\.g_stage\[(\d+)\]} [$inst getName] -> stage]} {
-        dict lappend stages $stage $inst
-    }
-}
-set strip_west [expr {$margin + $sram_width + $feeder_channel / 2}]
-set strip_east [expr {$die_width - $margin - $compaction_width / 2}]
-set step [expr {($strip_east - $strip_west) / ([dict size $stages] + 1)}]
-dict for {stage members} $stages {
-    set x [expr {$strip_west + $stage * $step}]
-    set region [odb::dbRegion_create $block "side_channel_$stage"]
-    $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [ord::microns_to_dbu [expr {$x - 6.0}]] [ord::microns_to_dbu $margin] \
-        [ord::microns_to_dbu [expr {$x + 6.0}]] [ord::microns_to_dbu [expr {$row_bottom - $halo}]]
-    set group [odb::dbGroup_create $region "side_channel_$stage"]
-    foreach inst $members {
-        $group addInst $inst
     }
 }
 

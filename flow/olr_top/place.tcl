@@ -128,9 +128,12 @@ foreach side {west east} {
             $tile_pin disconnect
             $tile_pin connect [stitch $net $part 0]
         } else {
+            # The tile's net keeps the port's name after the port leaves it, so it is renamed, or the
+            # written netlist would join the tile pin and the port again.
             set port [$block findBTerm "scan_out\[$chain\]"]
             set net [[$last_tile findITerm "scan_out\[$chain\]"] getNet]
             $port disconnect
+            $net rename "tile_scan_out_$chain"
             $port connect [stitch $net $part 1]
         }
     }
@@ -156,13 +159,15 @@ odb::dbNet_destroy $tied
 puts [format "Scan chains: %d west, %d east and %d apb_clk flops" \
     [llength [dict get $parts west]] [llength [dict get $parts east]] [llength [dict get $parts apb]]]
 
-# TIMING-DRIVEN PLACEMENT
+# SECOND PLACEMENT
+# The timing-driven mode is left out while the tile's view gives scan_en_in 2.3 pF (its placed database has no
+# buffer behind that pin): its rebuffering then stops on the scan enable nets with RSZ-2008.
 buffer_ports -inputs -outputs
-global_placement -timing_driven -density $density
+global_placement -density $density
 write_db $build/4_global_place.odb
 
 # TILE RESETS
-# The flop that drives a tile's rst_n, with the inverter after its QN and any buffer, move into the
+# The flop that drives a tile's rst_n moves, with the inverter after its QN and any buffer, into the
 # strip right under the tile's pin. Detailed placement then puts them on the nearest free sites.
 set strip_offset [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 foreach inst [$block getInsts] {
@@ -179,6 +184,40 @@ foreach inst [$block getInsts] {
         error "rst_n of [$inst getName] is not driven by a flop"
     }
     $driver setLocation $x $y
+}
+
+# SIDE CHANNEL
+# The ET and quality pipeline runs along the strip from the feeder channel to the compaction unit. Wire length
+# alone piles its stages at one end, so stage k moves to k fifths of the way, its cells in a small block at the
+# bottom of the strip. The first stage captures the SRAMs' read data and the last one feeds the compaction
+# unit's buffer.
+set stages {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_side_channel\.g_stage\\?\[(\d+)\\?\]} [$inst getName] -> stage]} {
+        dict lappend stages $stage $inst
+    }
+}
+if {[dict size $stages] == 0} {
+    error "no side channel stages found"
+}
+set sram_x {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
+        lappend sram_x [ord::dbu_to_microns [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]]
+    }
+}
+set strip_west [expr {([tcl::mathfunc::min {*}$sram_x] + [tcl::mathfunc::max {*}$sram_x]) / 2}]
+set strip_east [expr {($row_east + [ord::dbu_to_microns [[$block getDieArea] xMax]]) / 2}]
+set strip_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+set step [expr {($strip_east - $strip_west) / ([dict size $stages] + 1)}]
+dict for {stage members} $stages {
+    set x [expr {$strip_west + $stage * $step}]
+    set index 0
+    foreach inst $members {
+        $inst setLocation [ord::microns_to_dbu [expr {$x + ($index % 6) * 1.5}]] \
+            [ord::microns_to_dbu [expr {$strip_bottom + 0.54 + ($index / 6) * 1.62}]]
+        incr index
+    }
 }
 
 # REPAIR

@@ -29,7 +29,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_RTL) $(TILE_VIEWS)/olr_tile_ss.lib flow/synth.tcl 
 
 # TILE VIEWS
 # One session for each corner, so that each view has its own corner's clock-to-output.
-$(TILE_VIEWS)/olr_tile_%.lib: $(TILE_SOURCE) $(TOP_FLOW)/tile_views.tcl constraints/olr_tile.sdc
+$(TILE_VIEWS)/olr_tile_%.lib: $(TILE_SOURCE) $(TOP_FLOW)/tile_views.tcl constraints/olr_tile.sdc constraints/olr_tile.views.sdc
 	mkdir -p $(TILE_VIEWS)
 	CORNER=$$(echo $* | tr a-z A-Z) TILE_SOURCE=$(TILE_SOURCE) TILE_VIEWS=$(TILE_VIEWS) \
 	$(TOP_OPENROAD) $(TOP_FLOW)/tile_views.tcl \
@@ -54,7 +54,7 @@ $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_FLO
 
 # EARLY SIGN-OFF
 olr_top-early: $(TOP_BUILD)/4_place.odb
-	signoff run signoff/olr_top.toml --early $(TOP_BUILD)/4_place.odb --out build/signoff_early_top
+	signoff run signoff/olr_top.toml --early $(TOP_BUILD)/4_place.odb --out build/signoff_early_top -j 4
 
 olr_top-clean:
 	rm -rf $(TOP_BUILD)
