@@ -11,7 +11,8 @@
   "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
   "bench": {"top": "olr_top_tb", "files": ["tb/olr_top_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
             "plusargs": ["+test=workload", "+test=phases", "+test=markers", "+test=stale", "+test=buffer",
-                         "+test=loads", "+test=threshold", "+test=resets", "+test=apb_errors"]},
+                         "+test=loads", "+test=threshold", "+test=resets", "+test=apb_errors", "+test=offsets",
+                         "+test=handshake"]},
   "spec": "doc/specification.rst",
   "model": "model/olr_model.py",
   "macros": ["fakeram7_256x32", "olr_tile"],

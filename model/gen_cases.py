@@ -554,6 +554,39 @@ def build_loads(sat):
     return run
 
 
+def build_offsets(sat):
+    first_crossings = 40
+    second_crossings = 36
+    first_stop = START_CYCLE + model.START_TO_OUTPUT + model.FRAME * (first_crossings - 1) + 5
+    second_run = first_stop + STOP_SETTLE + 150
+    second_start = second_run + 500
+    second_start += (-second_start) % model.FRAME
+    second_stop = second_start + model.START_TO_OUTPUT + model.FRAME * (second_crossings - 1) + 5
+    length = second_stop + STOP_SETTLE + TAIL
+    run = Run("offsets", 909, length, (13, 5, 0, 21), (18, 31, 16, 23), ref=JET)
+    run.sets = [workload_set(sat)]
+    second_first = (second_start - run.base) // model.FRAME
+
+    # Nearly every window holds records, so the first run leaves counts behind in most slots. The second run
+    # reads those slots during its start-up, where only the clear at the run start makes the classes empty.
+    def busy(rng):
+        return rng.randint(1, 8)
+
+    fill_traffic(run, 0, run.crossings() + max(run.offsets) + 2, counts=busy)
+    run.hold_reference(RUN_CYCLE - model.FRAME, START_CYCLE)
+    run.hold_reference(second_run - model.FRAME, second_start)
+
+    # First eg marker of the second run is missing, so its slot 0 is never rewritten in that run.
+    run.put_window(EG, second_first, clustered_records(run.rng, 6, []), marker=None)
+
+    run.setup(0)
+    run.run(RUN_CYCLE, [0], START_CYCLE, first_stop, first_crossings)
+    run.run(second_run, [0], second_start, second_stop, second_crossings)
+    events = segment_events(run, sat, run.segments[0]) + segment_events(run, sat, run.segments[1])
+    finish(run, sat, events, [(second_run - 100, True), (second_stop + STOP_SETTLE, False)])
+    return run
+
+
 EDGE_ETA = (0, 1, 21, 22, 30, 31, 32, 200, 511)
 EDGE_PHI = (0, 1, 21, 22, 30, 31, 32, 127, 128)
 
@@ -774,6 +807,7 @@ BUILDERS = {
     "buffer": build_buffer,
     "loads": build_loads,
     "threshold": build_threshold,
+    "offsets": build_offsets,
     "tile": build_tile,
 }
 

@@ -43,11 +43,3 @@ macro_mw.fakeram7_256x32 = 3.0
 [[mutants.keep]]
 module = "olr_tile"
 reason = "hardened block, its mutants are judged at its own level by the tile bench"
-
-[[mutants.keep]]
-module = "olr_pair"
-reason = "part of the hardened tile, its mutants are judged at the tile level by the tile bench"
-
-[[mutants.keep]]
-module = "olr_tile_config"
-reason = "part of the hardened tile, its mutants are judged at the tile level by the tile bench"
