@@ -53,18 +53,18 @@ module olr_compact
   assign update_done = word_update;
 
   // ET AND QUALITY BUFFER
-  // Two crossings deep. The read entry flips with every crossing that reaches the input
+  // Two crossings deep. The entry select flips with every crossing that reaches the input
   // register and only a core reset clears it, so it stays paired with the assembler's entry.
   logic [59:0] side_store [2][NUM_SLOT];
-  logic [59:0] side_read [NUM_SLOT];
   logic        read_entry;
+  logic        read_entry_next;
+
+  // The next entry carries the synchronous reset, so the copies in the class lists follow a
+  // reset without loading the reset net themselves.
+  assign read_entry_next = rst_n && (word_valid ? !read_entry : read_entry);
 
   always_ff @(posedge core_clk) begin
-    if (!rst_n) begin
-      read_entry <= 1'b0;
-    end else if (word_valid) begin
-      read_entry <= !read_entry;
-    end
+    read_entry <= read_entry_next;
   end
 
   for (genvar e = 0; e < 2; e++) begin : g_entry
@@ -85,10 +85,6 @@ module olr_compact
 
       assign side_store[e][s] = stored;
     end
-  end
-
-  for (genvar s = 0; s < NUM_SLOT; s++) begin : g_side_read
-    assign side_read[s] = read_entry ? side_store[1][s] : side_store[0][s];
   end
 
   // CLASS LISTS
@@ -126,9 +122,21 @@ module olr_compact
     assign mask = word[MASK_LSB + NUM_SLOT * c +: NUM_SLOT];
 
     for (genvar s = 0; s < NUM_SLOT; s++) begin : g_record
-      assign record[32*s +: 32] = {side_read[s][15*c+4 +: ET_W],
+      logic [14:0] side;
+
+      // Every class and slot has its own copy of the entry select for its 15 select inputs,
+      // because one flop with about 960 loads spent most of the cycle in its buffer tree. The
+      // copies are equal, so keep stops synthesis from merging them.
+      logic entry_select;
+
+      (* keep *) always_ff @(posedge core_clk) begin
+        entry_select <= read_entry_next;
+      end
+
+      assign side = entry_select ? side_store[1][s][15*c +: 15] : side_store[0][s][15*c +: 15];
+      assign record[32*s +: 32] = {side[4 +: ET_W],
                                    word[COORD_W * (NUM_SLOT * c + s) +: COORD_W],
-                                   side_read[s][15*c +: QUAL_W]};
+                                   side[QUAL_W-1:0]};
     end
 
     // CROSSBAR
@@ -150,7 +158,11 @@ module olr_compact
   end
 
   // OUTPUT REGISTER
-  logic list_clk;
+  // The list registers hold the complement. The kit's flops have only QN, so every list port
+  // is then driven from a QN pin through its output buffer alone, with no inverter between
+  // them that placement could leave off the short path to the pin.
+  logic         list_clk;
+  logic [255:0] inverted_list [NUM_CLASS];
 
   olr_clock_gate u_gate_list (
     .clk        (core_clk),
@@ -160,11 +172,15 @@ module olr_compact
   );
 
   always_ff @(posedge list_clk) begin
-    out_eg_list <= list[0];
-    out_tau_list <= list[1];
-    out_jet_list <= list[2];
-    out_mu_list <= list[3];
+    for (int c = 0; c < NUM_CLASS; c++) begin
+      inverted_list[c] <= ~list[c];
+    end
   end
+
+  assign out_eg_list = ~inverted_list[0];
+  assign out_tau_list = ~inverted_list[1];
+  assign out_jet_list = ~inverted_list[2];
+  assign out_mu_list = ~inverted_list[3];
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin

@@ -20,6 +20,9 @@ module olr_side_channel (
   assign payload[0] = {in_tag, in_data};
 
   // STAGES
+  // The kit's flops have only QN. Every stage after the first holds the complement of the stage
+  // before, so each net between stages runs from a QN pin straight to a D pin, with no inverter
+  // that placement could leave far off the line between them.
   for (genvar k = 1; k <= STAGES; k++) begin : g_stage
     logic        stage_clk;
     logic        stage_valid;
@@ -43,14 +46,16 @@ module olr_side_channel (
     );
 
     always_ff @(posedge stage_clk) begin
-      stored <= payload[k-1];
+      stored <= (k == 1) ? payload[k-1] : ~payload[k-1];
     end
 
     assign payload[k] = stored;
   end
 
+  // OUTPUT
+  // Stage 4 holds the complement, so the output inverts it back. The compaction buffer's D pins
+  // then hang straight on the QN pins of stage 4.
   assign out_valid = valid[STAGES];
-  assign out_tag = payload[STAGES][63:60];
-  assign out_data = payload[STAGES][59:0];
+  assign {out_tag, out_data} = ~payload[STAGES];
 
 endmodule
