@@ -15,7 +15,7 @@ ending in the list registers; its own input was at -244 ps. The side
 channel's stage 2 was at -42 ps because a QN inverter between two stages
 400 um apart had been placed at the far end of the strip.
 
-Fix (commit after c5ce76a): one copy of the select flop per class and slot
+Fix (commit 3d96cc7): one copy of the select flop per class and slot
 (32 copies, each driving its 15 selects, kept apart in synthesis), the side
 channel's stages storing alternate polarities so each stage-to-stage net is a
 single QN-to-D wire, and the list registers holding the complement so the

@@ -1,0 +1,19 @@
+Runs
+====
+
+One row per run that decided something. Slacks are at the slow corner (SS, 0.63 V, 100 C) unless marked;
+before the clock tree they include the pre-tree setup allowance (135 ps in the tile, 155 ps at the top).
+Hold is the worst at the fast corner (FF). "--" means the stage did not produce the figure.
+
+===  =========  ==========  ===============  =========  ==========  =========  ========  =====  =========  ===============
+run  level      commit      stage reached    WNS ps     TNS ps      hold ps    overflow  DRC    area um2   record
+===  =========  ==========  ===============  =========  ==========  =========  ========  =====  =========  ===============
+01   olr_tile   daf6ed4     synthesis        --         --          --         --        --     2,476      01-tile-first-synthesis
+02   olr_tile   e06fccc     placement        +19.3      0           --         --        --     2,832.8    02-tile-placement
+03   olr_tile   009d599     bench, mutants   --         --          --         --        --     --         03-tile-mutants
+04   olr_top    e2bc3f4     mutants          --         --          --         --        --     --         04-top-mutants-yosys-read
+05a  olr_top    c5ce76a     placement        -595.0     -90,300     --         --        --     3,952      05-top-placement
+05b  olr_top    3d96cc7     placement        -20.4      -60.8       --         --        --     3,736      05-top-placement
+===  =========  ==========  ===============  =========  ==========  =========  ========  =====  =========  ===============
+
+Area is the standard-cell area without taps and fill (the tile's row 01 is before scan insertion).
