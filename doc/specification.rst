@@ -345,8 +345,8 @@ Floorplan
 Tile
 ~~~~
 
-The tile is about 53 um wide and 106 um tall (2:1), with about 2,900 um2 of cells at 52% utilization, routed on
-M1 to M6 with its power pins on M6.
+The tile is 52.92 um wide and 105.84 um tall (2:1), sized for 52% utilization from the synthesized cell area
+(2,744.6 um2 in run 02), routed on M1 to M6 with its power pins on M6.
 
 - Pins are placed by object slot. The edge is cut into eight equal horizontal bands of 13.25 um, and band j holds
   the coordinates and masks of the four objects of slot j (4 x 17 + 4 = 72 pins), on M4 and M6.
@@ -378,13 +378,14 @@ M6 tracks. The M6 power straps take part of the M6 tracks, which still leaves am
 Top
 ~~~
 
-The top is about 600 um wide and 130 um tall (a 106 um tile row, a 20 um south strip and 2 um margins). From west
-to east:
+The plan put the top at about 600 um by 130 um. The floorplan of run 05b is 559.44 um by 129.12 um: a 105.84 um
+tile row over a 21.12 um south strip, with 1.08 um of halo and margin above, and a west part that needs less than
+the plan's 90 um because the feeders fit in the channel between the SRAM columns. From west to east:
 
 - About 90 um for alignment. Two columns of two SRAMs (8.36 x 42 um each) stand on either side of a 25 um feeder
   channel. The macro pins are on the macro's west edge, so the west column is mirrored (MY) and the east column is
   unmirrored, and all SRAM pins face the channel. The assembler stands just west of tile 0.
-- Tiles 0 to 7 in one row, all R0, 53 um each with 8 um channels (480 um). The channels hold only the straight
+- Tiles 0 to 7 in one row, all R0, 52.92 um each with 7.992 um channels (479.30 um). The channels hold only the straight
   wires between partner pins and the power straps.
 - About 30 um east of tile 7 for compaction and the list output register.
 - The south strip under the row carries the clock spine, the reset register under each tile, the side channel,
@@ -537,8 +538,11 @@ chain input, shadow, output, active       34
 total                                     1,906
 ========================================= ======
 
-The tile is planned at about 28,000 cells after scan insertion: 64 pair units of about 200 cells, about 1,900
-flops, the class selects, clock gates and buffers. Its outline holds 2,900 um2 of cells, about 0.1 um2 per cell.
+The plan put the tile at about 28,000 cells after scan insertion: 64 pair units of about 200 cells, about 1,900
+flops, the class selects, clock gates and buffers. The first synthesis measured 18,101 cells at SAT = 31 and
+13,763 at SAT = 15 before scan (run 01 of the run records), and the placed tile with scan flops and placement
+buffers has 22,441 cells and 2,833 um2 (run 02). SAT = 31 comes nearest to the plan, so it stays, and we correct
+the planned tile size to about 22,500 cells.
 
 The top's flops:
 
@@ -560,8 +564,9 @@ APB block and synchronizers                                   about 220
 total                                                         about 6,200
 ============================================================= ======
 
-The top's logic is planned at about 16,000 cells, the 1,024-bit crossbar being the largest part. The whole engine
-is about 8 x 28,000 + 16,000 = 240,000 cells. The first synthesis measures both levels.
+The plan put the top's logic at about 16,000 cells, the 1,024-bit crossbar being the largest part. Synthesis gives
+18,173 cells and placement 19,332 (run 05b). The whole engine is therefore about 8 x 22,441 + 19,332 = 199,000
+cells, not the planned 240,000.
 
 Sizing parameter SAT
 --------------------
