@@ -6,7 +6,8 @@ worked concrete cases through it by reading and arithmetic, and reported ten fau
 The plan was fixed for all ten. A second reading of the fixed plan found four more cases, which were fixed as
 well. While writing the Filefish-OLR specification we recomputed the budgets and found three more.
 
-Runs marked planned do not exist yet. Top bench runs are named by their plusarg (``+test=NAME``).
+Runs marked planned do not exist yet. Bench runs are named by their plusarg (``+test=NAME``); the results of
+the bench runs are in run records 03 to 05.
 
 Plan review
 -----------
@@ -27,47 +28,47 @@ Plan review
      - high
      - RUN only arms. The run starts at the next marker of the reference link, and every other link starts at
        its own first marker after it.
-     - top bench run test=phases, runs started at every phase against fixed link skews (planned)
+     - top bench run test=phases, runs started at every phase against fixed link skews
    * - 2
      - The write pointer counted markers. An empty muon crossing without a marker shifted every later muon list
        by one crossing until the next run, with no error.
      - high
      - Markers come with every crossing, empty or not. Pointers advance on each feeder's own 25-cycle timer. A
        missing or off-phase marker sets an error bit and its window is stored empty.
-     - top bench run test=markers (planned)
+     - top bench run test=markers
    * - 3
      - Counts were cleared only by reads. Link traffic before RUN left counts in all 32 slots, and the first
        crossings of the run replayed records received before it.
      - medium
      - The run start clears every count, and feeders accept nothing while stopped or armed.
-     - top bench run test=stale, traffic before RUN and between STOP and RUN (planned)
+     - top bench run test=stale, traffic before RUN and between STOP and RUN, and test=offsets (a restart reading slots left by the previous run)
    * - 4
      - valid and update sat in the clock-gated E0 and E3 registers, which load only with valid. casc_out_valid
        stayed high after the first word, out_valid was high in every cycle, and both were X after reset.
      - medium
      - valid and update run in ungated flops with synchronous reset, and each stage's valid gates the next
        stage's data.
-     - top bench run test=workload (one out_valid per crossing), four-state reset simulation (planned)
+     - top bench run test=workload (one out_valid per crossing), four-state reset simulation
    * - 5
      - An APB reset after 60 of the 120 shift cycles zeroed the remaining step bits, and the core then applied a
        mixed step set.
      - medium
      - A load withdrawn by an APB reset before its shift ends sends no update, so the old steps stay active.
-     - top bench run test=apb_reset, APB reset in mid-load, lists checked against the old steps (planned)
+     - top bench run test=resets, APB reset in mid-load, lists checked against the old steps
    * - 6
      - Thresholds above SAT^2 removed distant objects. At SAT 31 and threshold 1000, two objects with etas 0 and
        200 and equal phi have a saturated dist2 of 961, so the victim was removed at a true deta^2 of 40,000.
      - medium
      - Threshold range 0 to SAT^2. The APB block refuses a larger value with PSLVERR.
      - top bench run test=threshold (SAT^2 and SAT^2 + 1 written, pairs at the saturation edge), tile bench run
-       test=vectors (planned)
+       test=vectors and test=pairs
    * - 7
      - A second load could start 10 cycles after the first update was launched. Tile k's shadow starts shifting
        11 + 2k cycles after that launch, and the update reaches tile k after 4k cycles, so tiles 6 and 7 made the
        second load's bits active.
      - medium
      - A load stays in progress until its update word leaves tile 7.
-     - top bench run test=loads, back-to-back loads with traffic (planned)
+     - top bench run test=loads, back-to-back loads with traffic, and test=handshake (LOAD_BUSY late in a load)
    * - 8
      - Neighbour hold. Tile pins 20 ps apart, E0 15 ps late and E3 15 ps early in every tile, 19 ps of OCV at FF
        and 8 ps of uncertainty need about 77 ps of hold delay at each of the seven tile boundaries, against a
@@ -108,21 +109,21 @@ Second reading
        8, reads block writes in cycles 0 to 7, so nine records wait for eight entries.
      - high
      - Nine entries, and a push into a full buffer is accepted in a cycle that also pops.
-     - top bench run test=buffer (planned)
+     - top bench run test=buffer
    * - S2
      - A link that missed its first marker after the start locked to the next one, at R = 1, and zeroed its
        pointer there. The link was one crossing late for the whole run, with no error.
      - high
      - At its first marker a feeder loads the pointer with the crossing number. No marker in the first 25
        cycles of the run sets the marker error bit.
-     - top bench run test=markers (planned)
+     - top bench run test=markers
    * - S3
      - A LOAD while stopped never completed, because its update waited for a crossing that was never launched.
        LOAD_BUSY stayed set and every later LOAD and STEP write was refused.
      - medium
      - With no frame running, the update leaves at once on a word with valid low, and tiles load their steps on
        update alone.
-     - top bench run test=loads (planned)
+     - top bench run test=loads
    * - S4
      - The core read APB settings after the handshake had ended. An APB reset one core cycle before the last
        shift bit changed that bit, and the withdrawal reached the core only after the shift, so a mixed set was
@@ -131,7 +132,7 @@ Second reading
      - medium
      - The core copies the steps, offsets and reference class when it accepts the command, before it
        acknowledges, and shifts and starts only from the copies.
-     - top bench run test=apb_reset, top bench run test=phases with an OFFSET write after RUN (planned)
+     - top bench run test=resets (APB reset in mid-load and in LOAD's wait states keeps the old set); an OFFSET write between RUN and the start is not yet a test (planned)
 
 Found while writing the specification
 -------------------------------------
@@ -159,14 +160,14 @@ Found while writing the specification
      - high (simulation only)
      - Every simulation uses a model that replaces the word. The sign-off gate simulation corrects the kit's model
        itself.
-     - top bench run test=workload, more than 32 crossings (planned)
+     - top bench run test=workload, 270 crossings
    * - W3
      - A core reset shorter than two apb_clk periods could pass unseen by the APB block. CORE_RESET_SEEN stayed
        clear, and a command request still high after the reset was taken again.
      - medium
      - The core reports ready only 32 core cycles after its reset, and after a reset it waits for the request
        to fall before it takes another.
-     - top bench run test=core_reset, one-cycle core reset with a pending command (planned)
+     - top bench runs test=resets and test=handshake (core reset during a pending STATUS read and RUN); a one-cycle core reset is not yet a test (planned)
 
 Checks that found no fault
 --------------------------
