@@ -335,7 +335,10 @@ Where two requests meet on one address or resource, the outcome is fixed as foll
      - PSLVERR at once, nothing changes. CLEAR does not clear CORE_RESET_SEEN then.
    * - Command or STATUS read pending when the core enters reset
      - A command completes with PSLVERR and is not carried out after the reset. A STATUS read completes with the
-       core bits 0.
+       core bits 0. The order is free only where the core had already acknowledged the command when its reset
+       began: the acknowledge and the reset cross to apb_clk separately, so the transfer may complete OK, and
+       the reset then clears the command's effect as it clears every core state. Either way nothing of the
+       command remains after the reset.
    * - STATUS read while the core is in reset
      - Completes at once with PSLVERR low. RUNNING, ARMED and the error bits read 0, CORE_IN_RESET reads 1.
    * - APB reset during a pending command

@@ -17,6 +17,7 @@ EG, TAU, JET, MU = range(4)
 
 # APB ADDRESSES
 CTRL = 0x000
+STATUS = 0x004
 REF = 0x008
 OFFSET = 0x00C
 STEP0 = 0x010
@@ -32,6 +33,8 @@ OP_WRITE = 0x07
 OP_READ = 0x08
 OP_END = 0x0F
 
+STATUS_ARMED = 0x2
+
 # SCHEDULE
 # The bench needs about 500 core cycles for a LOAD with its wait and the REF and OFFSET writes, so runs with a
 # fixed start hold the reference markers back until START_CYCLE and issue RUN at RUN_CYCLE.
@@ -40,6 +43,7 @@ START_CYCLE = 1100
 STOP_DELAY = 150         # STOP transfer and frame boundary
 STOP_SETTLE = 250        # STOP transfer, frame boundary and drain
 TAIL = 500               # clean traffic after the last STOP
+RESET_ROOM = 2500        # traffic for the core reset scenarios of the bench that reuse the loads case
 
 
 def write_hex(path, words, digits):
@@ -503,7 +507,7 @@ def build_loads(sat):
     second_start = second_run + 500
     second_start += (-second_start) % model.FRAME
     second_stop = second_start + model.START_TO_OUTPUT + model.FRAME * (second_crossings - 1) + 5
-    length = second_stop + STOP_SETTLE + TAIL
+    length = second_stop + STOP_SETTLE + TAIL + RESET_ROOM
     run = Run("loads", 606, length, (0, 6, 14, 19), (1, 2, 2, 2))
     run.sets = loads_sets(sat)
     rng = run.rng
@@ -582,6 +586,18 @@ def build_offsets(sat):
     run.setup(0)
     run.run(RUN_CYCLE, [0], START_CYCLE, first_stop, first_crossings)
     run.run(second_run, [0], second_start, second_stop, second_crossings)
+
+    # settings written while armed
+    # The registers change, but the run keeps the copies taken when its RUN was accepted, and a second RUN
+    # while armed must not take the new values. A copy of the new REF would start the run at an eg marker
+    # inside the reference gap, and the new offsets would change every list.
+    armed_offsets = offset_register((2, 3, 4, 5))
+    run.command(second_run + 1, OP_WRITE, OFFSET, armed_offsets)
+    run.command(second_run + 1, OP_WRITE, REF, EG)
+    run.command(second_run + 1, OP_WRITE, CTRL, 0x2)
+    run.command(second_run + 1, OP_READ, STATUS, STATUS_ARMED)
+    run.command(second_run + 1, OP_READ, OFFSET, armed_offsets)
+    run.command(second_run + 1, OP_READ, REF, EG)
     events = segment_events(run, sat, run.segments[0]) + segment_events(run, sat, run.segments[1])
     finish(run, sat, events, [(second_run - 100, True), (second_stop + STOP_SETTLE, False)])
     return run

@@ -97,7 +97,8 @@ module olr_cmd_sync
   assign commit = (state == CONFIRM) && !withdrawn && (confirm_count == CONFIRM_LAST);
 
   // A request still high after a core reset belongs to a transfer that the APB side has already ended, so
-  // the core waits for it to fall before it accepts another.
+  // the core waits for it to fall before it accepts another. It also waits for core_ready: until the APB side
+  // has seen the reset, a new request may come from a transfer that it is about to refuse.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       state <= WAIT_LOW;
@@ -106,7 +107,7 @@ module olr_cmd_sync
     end else begin
       case (state)
         WAIT_LOW: begin
-          if (!request_sync) begin
+          if (!request_sync && core_ready) begin
             state <= IDLE;
           end
         end
