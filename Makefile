@@ -2,6 +2,9 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
+# Sources keep the date of their last content change, so a fresh checkout of unchanged files redoes no stage.
+$(shell python3 flow/content_dates.py build/content_dates.json rtl constraints flow designs signoff tests/cases >&2)
+
 OPENROAD := openroad -threads 8 -no_init -no_splash -exit
 PYTHON_EXE ?= python3
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -19,7 +22,7 @@ TILE_FLOW := flow/olr_tile
 TILE_RTL := rtl/olr_pkg.sv rtl/olr_clock_gate.sv $(wildcard rtl/olr_pair*.sv) rtl/olr_tile_config.sv rtl/olr_tile.sv
 TILE_SDC := constraints/olr_tile.sdc constraints/olr_tile.func.sdc constraints/olr_tile.shift.sdc
 
-olr_tile: olr_tile-place olr_tile-picture
+olr_tile: olr_tile-picture olr_tile-final olr_tile-views
 olr_tile-synth: $(TILE_BUILD)/1_synth.v
 olr_tile-floorplan: $(TILE_BUILD)/2_floorplan.odb
 olr_tile-pdn: $(TILE_BUILD)/3_pdn.odb
@@ -63,6 +66,7 @@ $(TILE_BUILD)/5_cts.odb: $(TILE_BUILD)/4_place.odb $(TILE_FLOW)/cts.tcl flow/pla
 $(TILE_BUILD)/6_route.odb: $(TILE_BUILD)/5_cts.odb $(TILE_FLOW)/route.tcl flow/platform.tcl
 	$(OPENROAD) $(TILE_FLOW)/route.tcl > $(TILE_BUILD)/route.log 2>&1 || (tail -20 $(TILE_BUILD)/route.log; exit 1)
 	cat $(TILE_BUILD)/reports/route_summary.txt
+	grep -E "^Total wire length =" $(TILE_BUILD)/route.log | tail -1
 
 # The DEF, netlist, SDC and one SPEF a corner come from the same session as the final database.
 TILE_FINAL := $(addprefix $(TILE_BUILD)/6_final,.odb .def .v .sdc _ss.spef _tt.spef _ff.spef)
@@ -84,6 +88,33 @@ $(TILE_BUILD)/6_final.png: $(TILE_BUILD)/6_final.def $(TILE_FLOW)/picture.py
 
 $(TILE_BUILD)/4_place.png: $(TILE_BUILD)/4_place.odb $(TILE_FLOW)/picture.py
 	$(PYTHON_EXE) $(TILE_FLOW)/picture.py $(TILE_BUILD)/4_place.def $@ $(TILE_CELL_LEFS)
+
+# HAND-OFF VIEWS
+# One openroad session for each Liberty corner, so that each view keeps its own corner's clock-to-output. The
+# abstract comes from the slow corner's session, and the netlist, SPEF and SDC are the final ones.
+TILE_VIEW_DIR := $(TILE_BUILD)/views
+TILE_VIEW_LIBS := $(foreach corner,ss tt ff,$(TILE_VIEW_DIR)/olr_tile_$(corner).lib)
+TILE_VIEW_FILES := $(TILE_VIEW_LIBS) $(TILE_VIEW_DIR)/olr_tile.lef $(TILE_VIEW_DIR)/olr_tile.v \
+	$(TILE_VIEW_DIR)/olr_tile.sdc $(foreach corner,ss tt ff,$(TILE_VIEW_DIR)/olr_tile_$(corner).spef)
+
+olr_tile-views: $(TILE_VIEW_FILES)
+
+$(TILE_VIEW_LIBS): $(TILE_VIEW_DIR)/olr_tile_%.lib: $(TILE_BUILD)/6_final.odb $(TILE_FLOW)/views.tcl \
+		constraints/olr_tile.sdc constraints/olr_tile.views.sdc
+	mkdir -p $(TILE_VIEW_DIR)
+	CORNER=$$(echo $* | tr a-z A-Z) $(OPENROAD) $(TILE_FLOW)/views.tcl > $(TILE_VIEW_DIR)/views_$*.log 2>&1 \
+	|| (tail -20 $(TILE_VIEW_DIR)/views_$*.log; exit 1)
+
+$(TILE_VIEW_DIR)/olr_tile.lef: $(TILE_VIEW_DIR)/olr_tile_ss.lib
+
+$(TILE_VIEW_DIR)/olr_tile.v: $(TILE_BUILD)/6_final.v
+	cp $< $@
+
+$(TILE_VIEW_DIR)/olr_tile.sdc: $(TILE_BUILD)/6_final.sdc
+	cp $< $@
+
+$(TILE_VIEW_DIR)/olr_tile_%.spef: $(TILE_BUILD)/6_final_%.spef
+	cp $< $@
 
 # CLOCK REPORT
 # One session a corner, on the final database with its extracted parasitics, or on another database (the tree
@@ -117,4 +148,5 @@ olr_tile-clean:
 
 # CI
 # The tile is the main partition: its flow runs through placement, and its constraints are held to the limits.
-ci: olr_tile-bench olr_tile-place olr_tile-early
+ci:
+	bash tests/ci.sh

@@ -54,6 +54,6 @@ output_ns = [0.0, 0.525]
 # SCAN
 [[inserted]]
 hold = { scan_en_in = 0, test_mode_in = 0 }
-ports = ["scan_out*"]
-stage = "synthesis"
-reason = "scan flops replace the plain flops in synthesis and the chains are stitched at placement"
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops in synthesis, but the chains are stitched at placement, so the scan inputs and outputs and every flop's scan input are wired only in the layout"

@@ -29,12 +29,8 @@ read_constraints constraints/olr_tile.func.sdc
 estimate_parasitics -placement
 
 # E0 AHEAD OF E3
-# E0 is clocked a fixed lead before E3, and both stay close to the mean of all flops. A delay cell ahead of E3's
-# clock gate moves all of E3 by the lead, and then every leaf buffer is sized so that its flops arrive at
-# their group's target: E0 at the E0 mean, E3 one lead later, and all other flops halfway between. Arrivals
-# are the late ones at SS. The lead is set near the top of the 10 to 20 ps window, because a cell's delay at
-# FF is about 0.6 of its delay at SS, and so is the lead.
-set lead [expr {1.05 * 19.0}]
+# E0 is clocked 10 to 20 ps before E3 at every corner, and both stay close to the mean of all flops. A delay
+# cell ahead of E3's clock gate makes the lead, and the leaf buffers then even out each group.
 
 proc clock_group {pin} {
     set name [get_full_name [get_cells -of_objects $pin]]
@@ -59,17 +55,25 @@ proc late_arrival {pins} {
 }
 
 # Size a clock buffer for the least distance between the mean arrival of the given flops and the target. A
-# size change leaves the wires as they are, so each trial needs only a timing update.
+# size change leaves the wires as they are, so each trial needs only a timing update. A size that gives the
+# flops a clock slew over 60 ps at SS is passed over, which keeps them under the 60 ps limit at TT. Where every
+# size does, the one with the least slew is kept.
 proc size_for_arrival {buffer pins target cells} {
     set best {}
+    set sharpest {}
     foreach cell $cells {
         replace_cell $buffer $cell
+        set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+        if {$sharpest eq {} || $slew < [lindex $sharpest 1]} {
+            set sharpest [list $cell $slew]
+        }
+        if {$slew > 60.0} continue
         set error [expr {abs([late_arrival $pins] - $target)}]
         if {$best eq {} || $error < [lindex $best 1]} {
             set best [list $cell $error]
         }
     }
-    replace_cell $buffer [lindex $best 0]
+    replace_cell $buffer [lindex [expr {$best eq {} ? $sharpest : $best}] 0]
 }
 
 proc driver_of {pin} {
@@ -85,16 +89,40 @@ foreach pin [register_clock_pins] {
     }
 }
 
-# The delay cell may be a hold buffer: one cell on a clock net does not crowd the pins.
+# The delay cell may be a hold buffer of any flavour: one cell on a clock net does not crowd the pins, and the
+# flavours differ in how much their delay grows from FF to SS. The cell with the most room inside the window at
+# both corners is kept. Late arrivals are those at SS and early ones those at FF, each with its 5% derate taken
+# out. Routed clock wires are faster than this estimate, and on an earlier run the lead lost 5.8 ps at SS and
+# 3.2 ps at FF after extraction, so those amounts are taken off here.
+proc early_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_min_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
 set gate_clock [get_pins u_gate_e3*/CLK]
 set location [[sta::sta_to_db_pin $gate_clock] getAvgXY]
 insert_buffer -net [get_nets -of_objects $gate_clock] -load_pins $gate_clock -buffer_cell BUFx2_ASAP7_75t_L \
     -buffer_name e3_clock_delay -net_name e3_clock_delay_net \
     -location [list [ord::dbu_to_microns [lindex $location 1]] [ord::dbu_to_microns [lindex $location 2]]]
 estimate_parasitics -placement
-size_for_arrival [driver_of $gate_clock] $e3_pins [expr {[late_arrival $e0_pins] + $lead}] \
-    {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-puts [format "E3 clock gate delay cell: %s" [get_property [driver_of $gate_clock] ref_name]]
+set delay_cell [driver_of $gate_clock]
+set best {}
+foreach cell {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L
+              HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_L} {
+    replace_cell $delay_cell $cell
+    set slow [expr {([late_arrival $e3_pins] - [late_arrival $e0_pins]) / 1.05 - 5.8}]
+    set fast [expr {([early_arrival $e3_pins] - [early_arrival $e0_pins]) / 0.95 - 3.2}]
+    set room [tcl::mathfunc::min [expr {$slow - 10}] [expr {20 - $slow}] [expr {$fast - 10}] [expr {20 - $fast}]]
+    puts [format "E3 delay cell %s: expected lead %.1f ps at SS, %.1f ps at FF" $cell $slow $fast]
+    if {$best eq {} || $room > [lindex $best 1]} {
+        set best [list $cell $room]
+    }
+}
+replace_cell $delay_cell [lindex $best 0]
+set lead [expr {[late_arrival $e3_pins] - [late_arrival $e0_pins]}]
 
 # Every leaf buffer, or clock gate where it drives flops itself, is then sized so that its flops arrive at
 # their group's target: E0 at the E0 mean, E3 one lead later, and all other flops a little past halfway, which
@@ -133,6 +161,13 @@ detailed_placement
 estimate_parasitics -placement
 puts [format "Late arrival at SS: E0 %.1f ps, E3 %.1f ps, all flops %.1f ps" [late_arrival $e0_pins] \
     [late_arrival $e3_pins] [late_arrival [register_clock_pins]]]
+
+# SCAN ENABLE
+# The scan enable reaches every flop and clock gate straight from its port, because port buffering passes over
+# an input under case analysis. It gets a buffer at the port here, and its tree before global routing.
+set enable_loads [get_pins -of_objects [get_nets scan_en_in] -filter "direction == input"]
+insert_buffer -net [get_nets scan_en_in] -load_pins $enable_loads -buffer_cell BUFx4_ASAP7_75t_L \
+    -buffer_name scan_enable_buffer -net_name scan_enable
 
 # FUNCTIONAL REPAIR
 # Hold keeps a margin of 6 ps, because hold inside a block reads a few ps worse in flat timing at the top.

@@ -18,6 +18,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
+# SCAN ENABLE TREE
+# repair_design passes over a net under case analysis, and after the tree it also left the scan enable alone
+# with the case analysis lifted, with 1,900 loads on one buffer. In a fresh session it builds the tree.
+unset_case_analysis [get_ports {scan_en_in test_mode_in}]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports {scan_en_in test_mode_in}]
+detailed_placement
+report_check_types -max_slew -max_capacitance -violators > $build/reports/route_electrical.txt
+
 # GLOBAL ROUTE
 # Signals stay on M2 to M6, the tile's own layers. The pin columns on M4 and M6 take tracks at both edges.
 set_global_routing_layer_adjustment M2-M6 0.25
@@ -42,9 +52,12 @@ if {$overflow > 0} {
 # TIMING AT GLOBAL ROUTE
 estimate_parasitics -global_routing
 foreach corner {SS FF} {
+    set scene [sta::find_scene $corner]
     puts [format "Global route %s: setup %.1f ps, hold %.1f ps" $corner \
-        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
+        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
 }
+
+# REPAIR AT GLOBAL ROUTE
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -sequence unbuffer,sizeup,swap,buffer,vt_swap
@@ -54,8 +67,9 @@ global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 set grt_slack [dict create]
 foreach corner {SS FF} {
-    dict set grt_slack setup_wns_ps_$corner [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]]
-    dict set grt_slack hold_wns_ps_$corner [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
+    set scene [sta::find_scene $corner]
+    dict set grt_slack setup_wns_ps_$corner [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    dict set grt_slack hold_wns_ps_$corner [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
 }
 
 # ANTENNAS
@@ -67,10 +81,17 @@ if {[check_antennas -report_file $build/reports/antenna_global.txt] > 0} {
 }
 
 # FILL
-# Fill and decap cells go in before detailed routing, so that the router sees their metal.
+# Fill and decap cells go in before detailed routing, so that the router sees their metal. The placer keeps
+# each threshold flavour's implant apart, so every gap needs fill of its neighbours' flavour.
 set cell_area [sta::format_area [rsz::design_area] 1]
 set utilization [expr {100.0 * [rsz::utilization]}]
-filler_placement $fill_cells
+set flavour_fill {}
+foreach suffix {L R SL} {
+    foreach cell $fill_cells {
+        lappend flavour_fill [regsub {_L$} $cell _$suffix]
+    }
+}
+filler_placement $flavour_fill
 check_placement -verbose
 global_connect
 
@@ -79,19 +100,14 @@ set drc_report $build/reports/route_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 set antennas [check_antennas -report_file $build/reports/antenna_route.txt]
 
+write_db $build/6_route.odb
+
 # CHECKS
 set violations 0
 if {[file exists $drc_report]} {
     set stream [open $drc_report]
     set violations [regexp -all -line {^\s*violation type} [read $stream]]
     close $stream
-}
-set wire_length 0
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        set wire_length [expr {$wire_length + [$wire getLength]}]
-    }
 }
 set unrouted {}
 foreach net [$block getNets] {
@@ -109,12 +125,10 @@ dict for {key value} $grt_slack {
 puts $stream [format "%-24s %d" drc_violations $violations]
 puts $stream [format "%-24s %d" antenna_violations $antennas]
 puts $stream [format "%-24s %d" unrouted_nets [llength $unrouted]]
-puts $stream [format "%-24s %.1f" wire_length_um [ord::dbu_to_microns $wire_length]]
 puts $stream [format "%-24s %.1f" cell_area_um2 $cell_area]
 puts $stream [format "%-24s %.1f%%" utilization $utilization]
 close $stream
 
-write_db $build/6_route.odb
 if {$violations > 0 || [llength $unrouted] > 0} {
     puts "detailed routing left $violations violations and [llength $unrouted] unrouted nets"
     exit 1

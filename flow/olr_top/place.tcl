@@ -221,8 +221,13 @@ dict for {stage members} $stages {
 }
 
 # REPAIR
+# Scan enable and test mode are constant in both modes by case analysis, and repair_design leaves constant nets
+# alone, which left scan_en on one buffer with 6,440 pins. The case analysis is lifted for the repair.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+read_constraints constraints/olr_top.func.sdc
+estimate_parasitics -placement
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -11,10 +11,12 @@ estimate_parasitics -placement
 # CONSTRAINTS
 # The tile's view constraints leave out set_driving_cell, which write_timing_model would count into every arc.
 # The clock is propagated once the tile has its tree (clock buffers named clkbuf_*) and ideal before.
-# Uncertainty is the top's to add, so it is zero here.
+# Uncertainty and the OCV derates are the top's to add, so they are left out here.
 set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 read_constraints constraints/olr_tile.views.sdc
 set_clock_uncertainty 0 [all_clocks]
+set_timing_derate -early -cell_delay -net_delay 1.0
+set_timing_derate -late -cell_delay -net_delay 1.0
 puts "Tile views at $corner, clock tree built: $::clock_tree_built"
 
 # VIEWS

@@ -1,0 +1,564 @@
+source [file join [file dirname [info script]] .. platform.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+set_thread_count 4
+set build build/olr_top
+set views $::env(TILE_VIEWS)
+file mkdir $build/reports
+
+# DESIGN
+# The slow and the fast corner are loaded together, so that setup and hold are repaired in one pass. The kit's
+# SRAM has one typical view, which serves both.
+define_corners SS FF
+source $platform_dir/liberty_suppressions.tcl
+foreach corner {SS FF} {
+    foreach file [liberty_files $corner] {
+        read_liberty -corner $corner $file
+    }
+    read_liberty -corner $corner $lib_dir/fakeram7_256x32.lib
+    read_liberty -corner $corner $views/olr_tile_[string tolower $corner].lib
+}
+read_db $build/4_place.odb
+read_constraints constraints/olr_top.func.sdc
+set_platform_rc
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# TILE INSERTION
+# Arrivals inside the tile at SS, counted from its clock pin.
+set stream [open $build/reports/tile_insertion_ss.txt]
+set tile_insertion [dict create]
+foreach line [split [read $stream] \n] {
+    if {[regexp {^TILE SS (\S+) (\S+)$} $line -> key value]} {
+        dict set tile_insertion $key $value
+    }
+}
+close $stream
+foreach key {e0_mean e3_mean port_mean latest} {
+    if {![dict exists $tile_insertion $key]} {
+        error "the tile's insertion report gives no $key"
+    }
+}
+
+# MACRO CLOCK PINS
+# The tiles and the SRAMs leave the core_clk net before the tree is built. The tree builder would otherwise put
+# them on a macro tree of their own, balanced only roughly against the flops.
+set tiles {}
+set srams {}
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        olr_tile { lappend tiles [list [ord::dbu_to_microns [[$inst getBBox] xMin]] $inst] }
+        fakeram7_256x32 { lappend srams $inst }
+    }
+}
+set tiles [lmap tile [lsort -real -index 0 $tiles] {lindex $tile 1}]
+set clock_net [[$block findBTerm core_clk] getNet]
+foreach inst $tiles {
+    [$inst findITerm core_clk] disconnect
+}
+foreach inst $srams {
+    [$inst findITerm clk] disconnect
+}
+
+# HELPERS
+# Balancing reads nominal arrivals at SS, without the OCV derates.
+set_timing_derate -early -cell_delay -net_delay 1.0
+set_timing_derate -late -cell_delay -net_delay 1.0
+
+# Flop clock pins only: the tiles and the clock gates are registers too.
+proc clock_pins {clock} {
+    set pins {}
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock == 1"] {
+        if {[regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+proc arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+proc driver_of {pin} {
+    return [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+}
+
+proc location {iterm} {
+    set xy [$iterm getAvgXY]
+    return [list [ord::dbu_to_microns [lindex $xy 1]] [ord::dbu_to_microns [lindex $xy 2]]]
+}
+
+# Sizes a cell for the least distance between the mean arrival of the given pins and the target, and returns
+# that arrival. A trial reads the timing without new parasitics, which runs about 12 ps early on the changed
+# pins, so the caller estimates parasitics afterwards and may choose again with that error as the offset.
+proc choose_size {cell pins target masters offset} {
+    set best {}
+    foreach master $masters {
+        replace_cell $cell $master
+        set error [expr {abs([arrival $pins] + $offset - $target)}]
+        if {$best eq {} || $error < [lindex $best 1]} {
+            set best [list $master $error [arrival $pins]]
+        }
+    }
+    replace_cell $cell [lindex $best 0]
+    return [lindex $best 2]
+}
+
+proc size_for_arrival {cell pins target masters} {
+    set offset 0.0
+    for {set pass 0} {$pass < 2} {incr pass} {
+        set predicted [choose_size $cell $pins $target $masters $offset]
+        estimate_parasitics -placement
+        set offset [expr {[arrival $pins] - $predicted}]
+    }
+}
+
+# Adds a placed clock buffer on an existing net and returns its output net.
+proc add_clock_buffer {name master x y input} {
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $::block ${name}_net]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    return $output
+}
+
+set buffer_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# Puts delay cells in front of a cell's clock input, one at a time, until the given sinks reach the target, and
+# sizes the last one for the remainder. Returns the number of cells. The kit's hold buffer HB4 gives about
+# three times the delay of a BUFx4 for the same area.
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+    BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+proc delay_to_target {cell sinks target name} {
+    set input [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$input eq ""} {
+        set input [get_pins [get_full_name $cell]/A]
+    }
+    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    set stage 0
+    set step 40.0
+    while {[arrival $sinks] < $target - 0.6 * $step} {
+        set before [arrival $sinks]
+        insert_buffer -load_pins $input -buffer_cell HB4xp67_ASAP7_75t_L -buffer_name ${name}_$stage \
+            -net_name ${name}_${stage}_net -location [list [expr {$x - 0.6 * ($stage + 1)}] $y]
+        estimate_parasitics -placement
+        set step [expr {[arrival $sinks] - $before}]
+        set input [get_pins [get_full_name [driver_of $input]]/A]
+        incr stage
+        if {$stage > 20} {
+            error "$name needs more than 20 delay cells"
+        }
+    }
+    if {$stage > 0} {
+        size_for_arrival [get_cells -of_objects $input] $sinks $target $::delay_cells
+    }
+    return $stage
+}
+
+# SPINE
+# core_clk enters at the middle of the south edge. A root buffer beside the port drives the tile branch and two
+# buffered spines along the bottom of the strip, one to the west cluster (feeders, SRAMs, assembler, APB) and
+# one to the east cluster (compaction and list register). The few registers in between hang on taps of the
+# spine. The tree builder alone spread this top's flops over 360 ps, with long repaired wires from one H-tree
+# branch to the far end of the die.
+set row_west [ord::dbu_to_microns [[[lindex $tiles 0] getBBox] xMin]]
+set row_east [ord::dbu_to_microns [[[lindex $tiles end] getBBox] xMax]]
+set row_middle [expr {($row_west + $row_east) / 2}]
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set spine_y 1.6
+set sinks [$clock_net getITerms]
+set root_net [add_clock_buffer clock_root BUFx24_ASAP7_75t_L $port_x $spine_y $clock_net]
+
+set clusters {west {} east {} middle {}}
+foreach iterm $sinks {
+    set x [lindex [location $iterm] 0]
+    if {$x < $row_west + 60.0} {
+        dict lappend clusters west $iterm
+    } elseif {$x > $row_east - 60.0} {
+        dict lappend clusters east $iterm
+    } else {
+        dict lappend clusters middle $iterm
+    }
+}
+
+# Spine buffers stand up to 90 um apart, and the last one of each side, below the cluster's centre, drives the
+# cluster's trees. A BUFx24 every 90 um gave a faster line than a BUFx12 every 50 um (0.55 against 0.8 ps/um).
+set spine_points [list [list $port_x $root_net]]
+set cluster_nets {}
+foreach side {west east} {
+    set total 0.0
+    foreach iterm [dict get $clusters $side] {
+        set total [expr {$total + [lindex [location $iterm] 0]}]
+    }
+    set centre [expr {$total / [llength [dict get $clusters $side]]}]
+    set count [expr {max(1, int(ceil(abs($centre - $port_x) / 90.0)))}]
+    set net $root_net
+    for {set index 1} {$index <= $count} {incr index} {
+        set x [expr {$port_x + ($centre - $port_x) * $index / $count}]
+        set net [add_clock_buffer clock_${side}_$index BUFx24_ASAP7_75t_L $x $spine_y $net]
+        lappend spine_points [list $x $net]
+    }
+
+    # The clock gates get a tree of their own, apart from the ungated flops, so that the gated flops, the
+    # deepest ones, pass as few buffers as possible. A gate of more than 300 flops hangs on the spine itself,
+    # because its own tree has two levels more than the others.
+    dict set cluster_nets ${side}_spine $net
+    foreach part {gates flops} {
+        set members {}
+        set total_x 0.0
+        set total_y 0.0
+        foreach iterm [dict get $clusters $side] {
+            set inst [$iterm getInst]
+            set gate [string match ICG* [[$inst getMaster] getName]]
+            if {$gate && [llength [[[$inst findITerm GCLK] getNet] getITerms]] > 300} {
+                $iterm disconnect
+                $iterm connect $net
+                continue
+            }
+            if {$gate == ($part eq "gates")} {
+                lappend members $iterm
+                lassign [location $iterm] x y
+                set total_x [expr {$total_x + $x}]
+                set total_y [expr {$total_y + $y}]
+            }
+        }
+        set part_net [add_clock_buffer clock_${side}_$part BUFx16f_ASAP7_75t_L [expr {$total_x / [llength $members]}] \
+            [expr {$total_y / [llength $members]}] $net]
+        foreach iterm $members {
+            $iterm disconnect
+            $iterm connect $part_net
+        }
+        dict set cluster_nets ${side}_$part $part_net
+    }
+}
+
+# Registers between the clusters go on a tap of the nearest spine buffer, with clock gates and flops on taps
+# of their own, so that each can be balanced alone.
+set taps {}
+foreach iterm [dict get $clusters middle] {
+    set x [lindex [location $iterm] 0]
+    set nearest {}
+    foreach point $spine_points {
+        set distance [expr {abs([lindex $point 0] - $x)}]
+        if {$nearest eq {} || $distance < [lindex $nearest 1]} {
+            set nearest [list [lindex $point 1] $distance]
+        }
+    }
+    set gate [string match ICG* [[[$iterm getInst] getMaster] getName]]
+    dict lappend taps [list [lindex $nearest 0] $gate] $iterm
+}
+set index 0
+dict for {key members} $taps {
+    set net [lindex $key 0]
+    set total_x 0.0
+    set total_y 0.0
+    foreach iterm $members {
+        lassign [location $iterm] x y
+        set total_x [expr {$total_x + $x}]
+        set total_y [expr {$total_y + $y}]
+    }
+    set tap [add_clock_buffer clock_tap_$index BUFx4_ASAP7_75t_L [expr {$total_x / [llength $members]}] \
+        [expr {$total_y / [llength $members]}] $net]
+    foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $tap
+    }
+    dict set cluster_nets tap_$index $tap
+    incr index
+}
+
+# CLUSTER TREES
+# The tree builder works on the cluster nets, on every gated net below them and on apb_clk, with LVT buffers
+# only. Its own balancing of the clock gates against the flops finds no path through the gates, so it is left
+# out and the groups are balanced below.
+set tree_nets [concat [dict values [dict filter $cluster_nets key *_gates *_flops tap_*]] [[$block findBTerm apb_clk] getNet]]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend tree_nets [[$inst findITerm GCLK] getNet]
+    }
+}
+clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable -no_insertion_delay
+estimate_parasitics -placement
+
+# TILE BRANCH
+# A binary tree of buffers in the strip feeds the eight tile pins from the root: one buffer at the middle of the
+# row, one at the middle of each half and one between each pair of tiles. Every pin then sees the same buffers
+# and the same wire lengths, so the pins are matched by construction.
+set pin_x {}
+foreach inst $tiles {
+    lappend pin_x [lindex [location [$inst findITerm core_clk]] 0]
+}
+set branch_y [expr {[ord::dbu_to_microns [[[lindex $tiles 0] getBBox] yMin]] - 3.0}]
+set level_nets [list [add_clock_buffer tile_clock_root BUFx24_ASAP7_75t_L \
+    [expr {([lindex $pin_x 0] + [lindex $pin_x end]) / 2}] $branch_y $root_net]]
+foreach {level master} {1 BUFx24_ASAP7_75t_L 2 BUFx16f_ASAP7_75t_L} {
+    set group [expr {8 >> $level}]
+    set nets {}
+    for {set index 0} {$index < (1 << $level)} {incr index} {
+        set first [lindex $pin_x [expr {$index * $group}]]
+        set last [lindex $pin_x [expr {($index + 1) * $group - 1}]]
+        lappend nets [add_clock_buffer tile_clock_${level}_$index $master [expr {($first + $last) / 2}] \
+            $branch_y [lindex $level_nets [expr {$index / 2}]]]
+    }
+    set level_nets $nets
+}
+foreach inst $tiles index {0 1 2 3 4 5 6 7} {
+    [$inst findITerm core_clk] connect [lindex $level_nets [expr {$index / 2}]]
+}
+estimate_parasitics -placement
+
+# BALANCE
+# Every clock group meets the tiles' port flops, which lie a tile's insertion behind the tile pins, or the latest
+# group where that is later. A group is the set of flops below one clock gate, or the ungated flops of one
+# cluster. Delay buffers go in front of the gate, of the group's first buffer or of the tile branch.
+set cluster_of_net [dict create]
+dict for {name net} $cluster_nets {
+    dict set cluster_of_net [$net getName] $name
+}
+set register_pins [clock_pins core_clk]
+set groups [dict create]
+foreach pin $register_pins {
+    set net [get_nets -of_objects $pin]
+    set gate {}
+    set top {}
+    for {set level 0} {$level < 40} {incr level} {
+        if {[dict exists $cluster_of_net [get_full_name $net]]} {
+            break
+        }
+        set cell [driver_of [lindex [get_pins -of_objects $net -filter "direction == input"] 0]]
+        set input [get_pins -quiet [get_full_name $cell]/CLK]
+        if {$input eq ""} {
+            set input [get_pins [get_full_name $cell]/A]
+        } elseif {$gate eq {}} {
+            set gate $input
+        }
+        set top $input
+        set net [get_nets -of_objects $input]
+    }
+    if {![dict exists $cluster_of_net [get_full_name $net]]} {
+        error "[get_full_name $pin] is on no cluster of the spine"
+    }
+    if {$top eq {}} {
+        set top [get_pins [get_full_name [driver_of $pin]]/A]
+    }
+    dict lappend groups [get_full_name [expr {$gate ne {} ? $gate : $top}]] $pin
+}
+
+set port_mean [dict get $tile_insertion port_mean]
+set tile_pins [get_pins -of_objects [get_cells [lmap inst $tiles {$inst getName}]] -filter "name == core_clk"]
+set target [expr {[arrival $tile_pins] + $port_mean}]
+set latest {}
+set order {}
+dict for {root pins} $groups {
+    lappend order [list $root [arrival $pins] [llength $pins]]
+    if {[arrival $pins] > $target} {
+        set target [arrival $pins]
+        set latest $root
+    }
+}
+foreach group [lsort -real -index 1 $order] {
+    lassign $group root time count
+    puts [format "Group %-60s %5d flops at %.1f ps" $root $count $time]
+}
+puts [format "Tile pins at %.1f ps, port flops at %.1f ps, %d groups, target %.1f ps (%s)" [arrival $tile_pins] \
+    [expr {[arrival $tile_pins] + $port_mean}] [dict size $groups] $target $latest]
+set delay_buffers [delay_to_target [get_cells tile_clock_root] $tile_pins [expr {$target - $port_mean}] tile_clock_delay]
+
+# Gates sit below the free flops of a tap, so the free groups go first.
+set index 0
+set ordered [concat [dict filter $groups script {root pins} {expr {![string match */CLK $root]}}] \
+    [dict filter $groups script {root pins} {string match */CLK $root}]]
+dict for {root pins} $ordered {
+    set before [arrival $pins]
+    incr delay_buffers [delay_to_target [get_cells -of_objects [get_pins $root]] $pins $target clock_delay_$index]
+    puts [format "Group %-60s %5d flops from %.1f to %.1f ps" $root [llength $pins] $before [arrival $pins]]
+    incr index
+}
+puts [format "Tile pins at %.1f ps after %d delay buffers" [arrival $tile_pins] $delay_buffers]
+
+# FACING REGISTERS
+# The assembler's output register and the chain controller's outputs launch into tile 0's E0, and the
+# compaction input register captures from tile 7's E3. Their leaf buffers, or clock gates where they drive the
+# flops themselves, are sized so that these registers arrive with the flops they face.
+proc register_group {patterns} {
+    set pins {}
+    foreach pin $::register_pins {
+        set name [get_full_name [get_cells -of_objects $pin]]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend pins $pin
+                break
+            }
+        }
+    }
+    if {[llength $pins] == 0} {
+        error "no register matches $patterns"
+    }
+    return $pins
+}
+
+set first_pin [get_pins [[lindex $tiles 0] getName]/core_clk]
+set last_pin [get_pins [[lindex $tiles end] getName]/core_clk]
+set facing [list \
+    [register_group {u_assembler.g_slot* u_assembler.casc_* u_cfg_ctrl.cfg_data_reg u_cfg_ctrl.cfg_shift_reg}] \
+    [expr {[arrival $first_pin] + [dict get $tile_insertion e0_mean]}] \
+    [register_group {u_compact.word*}] \
+    [expr {[arrival $last_pin] + [dict get $tile_insertion e3_mean]}]]
+set gate_cells {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+set facing_index 0
+foreach {pins group_target} $facing {
+    set leaves [dict create]
+    foreach pin $pins {
+        dict lappend leaves [get_full_name [driver_of $pin]] $pin
+    }
+    set offsets [dict create]
+    for {set pass 0} {$pass < 2} {incr pass} {
+        set predicted [dict create]
+        dict for {leaf leaf_pins} $leaves {
+            set cell [get_cells $leaf]
+            set masters [expr {[string match ICG* [get_property $cell ref_name]] ? $gate_cells : $buffer_cells}]
+            set offset [expr {[dict exists $offsets $leaf] ? [dict get $offsets $leaf] : 0.0}]
+            dict set predicted $leaf [choose_size $cell $leaf_pins $group_target $masters $offset]
+        }
+        estimate_parasitics -placement
+        dict for {leaf leaf_pins} $leaves {
+            dict set offsets $leaf [expr {[arrival $leaf_pins] - [dict get $predicted $leaf]}]
+        }
+    }
+
+    # A leaf that is still early even at its slowest size gets delay cells in front.
+    dict for {leaf leaf_pins} $leaves {
+        if {[arrival $leaf_pins] < $group_target - 8.0} {
+            incr delay_buffers [delay_to_target [get_cells $leaf] $leaf_pins $group_target facing_delay_$facing_index]
+            incr facing_index
+        }
+    }
+    puts [format "Facing registers: %d flops on %d leaves at %.1f ps against %.1f ps" \
+        [llength $pins] [dict size $leaves] [arrival $pins] $group_target]
+}
+
+# SRAM CLOCK PINS
+# Each SRAM clock pin gets a buffer of its own, hung on the net that feeds the leaf buffer of the nearest
+# ungated register and sized so that the pin arrives with the feeder flops that drive the SRAM's inputs. A pin
+# hung on a leaf would add 25 fF to it and delay that leaf's flops by about 30 ps.
+set ungated_leaves {}
+foreach pin $register_pins {
+    set leaf [driver_of $pin]
+    if {[string match BUF* [get_property $leaf ref_name]] &&
+        [string match BUF* [get_property [driver_of [get_pins [get_full_name $leaf]/A]] ref_name]]} {
+        lappend ungated_leaves $leaf
+    }
+}
+set ungated_leaves [lsort -unique $ungated_leaves]
+foreach inst $srams {
+    set name [$inst getName]
+    set feeders {}
+    set inputs [get_pins $name/* -filter "direction == input && name != clk"]
+    foreach cell [get_fanin -to $inputs -flat -only_cells -startpoints_only] {
+        set clock [get_pins -quiet [get_full_name $cell]/CLK]
+        if {$clock ne "" && [lsearch -exact $register_pins $clock] >= 0} {
+            lappend feeders $clock
+        }
+    }
+    set feeders [lsort -unique $feeders]
+    if {[llength $feeders] == 0} {
+        error "no flop drives $name"
+    }
+    set location [[$inst findITerm clk] getAvgXY]
+    set x [ord::dbu_to_microns [lindex $location 1]]
+    set y [ord::dbu_to_microns [lindex $location 2]]
+    set nearest {}
+    foreach leaf $ungated_leaves {
+        set leaf_location [[[sta::sta_to_db_inst $leaf] findITerm A] getAvgXY]
+        set distance [expr {abs([ord::dbu_to_microns [lindex $leaf_location 1]] - $x) + abs([ord::dbu_to_microns [lindex $leaf_location 2]] - $y)}]
+        if {$nearest eq {} || $distance < [lindex $nearest 1]} {
+            set nearest [list $leaf $distance]
+        }
+    }
+    set parent [[[sta::sta_to_db_inst [lindex $nearest 0]] findITerm A] getNet]
+    set side [expr {[$inst getOrient] eq "MY" ? 1.5 : -1.5}]
+    [$inst findITerm clk] connect [add_clock_buffer ${name}_clock BUFx4_ASAP7_75t_L [expr {$x + $side}] $y $parent]
+    estimate_parasitics -placement
+    set sram_pin [get_pins $name/clk]
+    set buffer [sta::sta_to_db_inst [get_cells ${name}_clock]]
+
+    # Where even the fastest size arrives late, the buffer moves one level up the tree and is sized again.
+    for {set level 0} {$level < 4} {incr level} {
+        size_for_arrival [get_cells ${name}_clock] $sram_pin [arrival $feeders] $buffer_cells
+        if {[arrival $sram_pin] < [arrival $feeders] + 5.0} break
+        set driver [[$parent getFirstOutput] getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} break
+        set parent [[$driver findITerm A] getNet]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $parent
+        estimate_parasitics -placement
+    }
+    incr delay_buffers [delay_to_target [get_cells ${name}_clock] $sram_pin [arrival $feeders] ${name}_clock_delay]
+    puts [format "SRAM %s: clock pin at %.1f ps, %d feeder flops at %.1f ps" $name [arrival $sram_pin] \
+        [llength $feeders] [arrival $feeders]]
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "Tree at SS, nominal: tile pins %.1f ps, top registers %.1f ps" [arrival $tile_pins] [arrival $register_pins]]
+
+# Port budgets now count from the propagated clock, so the constraints are read again, with their derates.
+set ::clock_tree_built 1
+read_constraints constraints/olr_top.func.sdc
+estimate_parasitics -placement
+
+# FUNCTIONAL REPAIR
+# Hold keeps a margin of 5 ps for the difference between estimated and extracted parasitics.
+repair_design
+repair_timing -setup -setup_margin 10 -sequence unbuffer,sizeup,swap,buffer,vt_swap -repair_tns 100
+repair_timing -hold -hold_margin 5
+detailed_placement
+estimate_parasitics -placement
+
+# SHIFT REPAIR
+# Scan shift holds scan enable high, so the scan paths between neighbouring flops are only timed here.
+read_constraints constraints/olr_top.shift.sdc
+estimate_parasitics -placement
+report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin 5
+detailed_placement
+optimize_mirroring
+
+# CHECKS
+read_constraints constraints/olr_top.func.sdc
+estimate_parasitics -placement
+check_placement -verbose
+check_top_constraints
+check_top_supplies $block
+
+write_db $build/5_cts.odb
+
+# REPORTS
+report_cts -out_file $build/reports/cts.txt
+set stream [open $build/reports/cts_summary.txt w]
+foreach corner {SS FF} {
+    set scene [sta::find_scene $corner]
+    puts $stream [format "%-24s %.2f" setup_wns_ps_$corner [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+    puts $stream [format "%-24s %.2f" setup_tns_ps_$corner [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
+    puts $stream [format "%-24s %.2f" hold_wns_ps_$corner [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+    puts $stream [format "%-24s %.2f" hold_tns_ps_$corner [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+}
+puts $stream [format "%-24s %d" clock_delay_buffers $delay_buffers]
+puts $stream [format "%-24s %.1f" cell_area_um2 [sta::format_area [rsz::design_area] 1]]
+close $stream
+report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} > $build/reports/cts_setup.txt
+report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} > $build/reports/cts_hold.txt

@@ -1,0 +1,128 @@
+source [file join [file dirname [info script]] .. platform.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+set_thread_count 4
+set build build/olr_top
+set views $::env(TILE_VIEWS)
+
+# DESIGN
+define_corners SS FF
+source $platform_dir/liberty_suppressions.tcl
+foreach corner {SS FF} {
+    foreach file [liberty_files $corner] {
+        read_liberty -corner $corner $file
+    }
+    read_liberty -corner $corner $lib_dir/fakeram7_256x32.lib
+    read_liberty -corner $corner $views/olr_tile_[string tolower $corner].lib
+}
+read_db $build/5_cts.odb
+set ::clock_tree_built 1
+read_constraints constraints/olr_top.func.sdc
+set_platform_rc
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# GLOBAL ROUTE
+# Signals and clocks stay on M2 to M7 (M1 only for pin access), and M8 and M9 carry the supply mesh alone. The
+# channels between the tiles hold the straight partner wires on M4 and M6, so those layers keep some room.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
+set congestion $build/reports/route_congestion.rpt
+global_route -congestion_report_file $congestion -allow_congestion -verbose
+
+# A congested top goes no further: detailed routing would not converge on it.
+set overflow 0
+if {[file exists $congestion]} {
+    set stream [open $congestion]
+    set overflow [regexp -all -line {^\s*violation type} [read $stream]]
+    close $stream
+}
+puts "Global route overflow markers: $overflow"
+if {$overflow > 0} {
+    write_db $build/6_route_congested.odb
+    puts "global routing left $overflow congested places, listed in $congestion"
+    exit 1
+}
+
+# TIMING AT GLOBAL ROUTE
+estimate_parasitics -global_routing
+foreach corner {SS FF} {
+    puts [format "Global route %s: setup %.1f ps, hold %.1f ps" $corner \
+        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
+}
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -sequence unbuffer,sizeup,swap,buffer,vt_swap
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+estimate_parasitics -global_routing
+set grt_slack [dict create]
+foreach corner {SS FF} {
+    dict set grt_slack setup_wns_ps_$corner [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]]
+    dict set grt_slack hold_wns_ps_$corner [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
+}
+dict for {key value} $grt_slack {
+    puts [format "Global route after repair: %s %.1f" $key $value]
+}
+
+# ANTENNAS
+# The kit's technology LEF states no antenna rules, so the check finds nothing on this kit. The repair stays for
+# a rule that a later LEF would bring.
+if {[check_antennas -report_file $build/reports/antenna_global.txt] > 0} {
+    repair_antennas -iterations 5
+    check_placement -verbose
+}
+
+# FILL
+# Fill and decap cells go in before detailed routing, so that the router sees their metal.
+set cell_area [sta::format_area [rsz::design_area] 1]
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# DETAILED ROUTE
+set drc_report $build/reports/route_drc.rpt
+detailed_route -output_drc $drc_report -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+set antennas [check_antennas -report_file $build/reports/antenna_route.txt]
+
+# CHECKS
+set violations 0
+if {[file exists $drc_report]} {
+    set stream [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type} [read $stream]]
+    close $stream
+}
+set wire_length 0
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set wire_length [expr {$wire_length + [$wire getLength]}]
+    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        lappend unrouted [$net getName]
+    }
+}
+check_top_supplies $block
+
+set stream [open $build/reports/route_summary.txt w]
+puts $stream [format "%-24s %d" overflow $overflow]
+dict for {key value} $grt_slack {
+    puts $stream [format "%-24s %.2f" grt_$key $value]
+}
+puts $stream [format "%-24s %d" drc_violations $violations]
+puts $stream [format "%-24s %d" antenna_violations $antennas]
+puts $stream [format "%-24s %d" unrouted_nets [llength $unrouted]]
+puts $stream [format "%-24s %.1f" wire_length_um [ord::dbu_to_microns $wire_length]]
+puts $stream [format "%-24s %.1f" cell_area_um2 $cell_area]
+close $stream
+
+write_db $build/6_route.odb
+if {$violations > 0 || [llength $unrouted] > 0} {
+    puts "detailed routing left $violations violations and [llength $unrouted] unrouted nets"
+    exit 1
+}
