@@ -61,8 +61,10 @@ step tile_scan_flush python3 tests/scan/flush.py olr_tile build/ci/olr_tile_plac
 step tile_vt_share python3 tests/vt/vt_share.py olr_tile build/ci/olr_tile_place.v
 
 # TOP NETLIST AND ITS CONSTRAINTS
-step top_synth make olr_top-synth
-step top_early signoff run signoff/olr_top.toml --early build/olr_top/1_synth.v --out build/ci/top_early
+# CI builds the tile only through placement, so the top reads interim tile views written from that database.
+step top_tile_views make olr_top-views TILE_VIEW_SOURCE=build/olr_tile/4_place.odb
+step top_synth make olr_top-synth TILE_VIEWS=build/olr_top/tile_views
+step top_early signoff run signoff/olr_top.toml --early build/olr_top/1_synth.v -D tile_views=build/olr_top/tile_views --out build/ci/top_early
 
 # FUNCTION RESULTS
 wait $tile_function
