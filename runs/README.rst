@@ -14,6 +14,8 @@ run  level      commit      stage reached    WNS ps     TNS ps      hold ps    o
 04   olr_top    e2bc3f4     mutants          --         --          --         --        --     --         04-top-mutants-yosys-read
 05a  olr_top    c5ce76a     placement        -595.0     -90,300     --         --        --     3,952      05-top-placement
 05b  olr_top    3d96cc7     placement        -20.4      -60.8       --         --        --     3,736      05-top-placement
+06a  olr_tile   9ccc841     GDS, sign-off    +62.3      0           +4.1       0         0      3,133      06-tile-route-signoff
+06b  olr_tile   9ccc841     GDS, sign-off    +75.7      0           +5.1       0         0      3,147      06-tile-route-signoff
 ===  =========  ==========  ===============  =========  ==========  =========  ========  =====  =========  ===============
 
 Area is the standard-cell area without taps and fill (the tile's row 01 is before scan insertion).
