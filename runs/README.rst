@@ -16,6 +16,7 @@ run  level      commit      stage reached    WNS ps     TNS ps      hold ps    o
 05b  olr_top    3d96cc7     placement        -20.4      -60.8       --         --        --     3,736      05-top-placement
 06a  olr_tile   9ccc841     GDS, sign-off    +62.3      0           +4.1       0         0      3,133      06-tile-route-signoff
 06b  olr_tile   9ccc841     GDS, sign-off    +75.7      0           +5.1       0         0      3,147      06-tile-route-signoff
+07   olr_top    9fdc5e3     bench, mutants   --         --          --         --        --     --         07-top-bench-mutants
 ===  =========  ==========  ===============  =========  ==========  =========  ========  =====  =========  ===============
 
 Area is the standard-cell area without taps and fill (the tile's row 01 is before scan insertion).
