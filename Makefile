@@ -150,3 +150,24 @@ olr_tile-clean:
 # The tile is the main partition: its flow runs through placement, and its constraints are held to the limits.
 ci:
 	bash tests/ci.sh
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command at each level, then the project's own checks.
+# A check that cannot run stops the target; every own check runs even when an earlier one fails.
+.PHONY: signoff own-checks
+signoff: olr_tile olr_tile-signoff olr_top-final olr_top-signoff
+	$(MAKE) own-checks
+
+own-checks:
+	status=0; \
+	tests/fourstate/run.sh rtl build/own_checks/fourstate || status=1; \
+	$(MAKE) olr_tile-clock || status=1; \
+	$(MAKE) olr_top-clock || status=1; \
+	openroad -python -no_splash -exit tests/targets/check_targets.py olr_tile $(TILE_BUILD)/4_place.odb || status=1; \
+	openroad -python -no_splash -exit tests/targets/check_targets.py olr_top build/olr_top/4_place.odb || status=1; \
+	python3 tests/scan/flush.py olr_tile $(TILE_BUILD)/6_final.v || status=1; \
+	python3 tests/scan/flush.py olr_top build/olr_top/6_final.v $(TILE_BUILD)/6_final.v || status=1; \
+	openroad -python -no_splash -exit tests/vt/vt_share.py olr_tile $(TILE_BUILD)/6_final.odb || status=1; \
+	openroad -python -no_splash -exit tests/vt/vt_share.py olr_top build/olr_top/6_final.odb || status=1; \
+	tests/flat/run.sh || status=1; \
+	exit $$status
