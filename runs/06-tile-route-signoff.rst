@@ -36,7 +36,9 @@ sign-off                  5 checks fail     record only
 ========================  ================  ================
 
 The second run passes every sign-off check but ``record``, which needs the
-first recorded figures. Clock slew at TT is 47.4 ps (limit 60), static IR
+first recorded figures. A run with ``--record`` on the same database then
+gave SIGNOFF PASS for olr_tile (27 checks passed) and wrote
+``runs/signoff.csv``. Clock slew at TT is 47.4 ps (limit 60), static IR
 drop 0.14% (limit 0.5%), power 2.93 mW on the vectors workload, port skew
 21.9 ps against sign-off's 30 ps.
 
