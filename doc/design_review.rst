@@ -132,7 +132,7 @@ Second reading
      - medium
      - The core copies the steps, offsets and reference class when it accepts the command, before it
        acknowledges, and shifts and starts only from the copies.
-     - top bench run test=resets (APB reset in mid-load and in LOAD's wait states keeps the old set); an OFFSET write between RUN and the start is not yet a test (planned)
+     - top bench run test=resets (APB reset in mid-load and in LOAD's wait states keeps the old set) and test=offsets (OFFSET and REF written, and RUN repeated, while armed; the run keeps the settings copied at the first RUN)
 
 Found while writing the specification
 -------------------------------------
@@ -167,7 +167,7 @@ Found while writing the specification
      - medium
      - The core reports ready only 32 core cycles after its reset, and after a reset it waits for the request
        to fall before it takes another.
-     - top bench runs test=resets and test=handshake (core reset during a pending STATUS read and RUN); a one-cycle core reset is not yet a test (planned)
+     - top bench runs test=resets and test=handshake (core reset during a pending STATUS read and RUN, and one-cycle core resets at seven positions around a RUN, which found that a refused RUN could still be carried out; fixed by holding the core's command intake until it reports ready)
 
 Checks that found no fault
 --------------------------
