@@ -522,6 +522,36 @@ apb_p*                    4.5 ns each way       apb_clk at 100 MHz
 Link inputs are registered at the port before any logic, and every top output comes straight from a flop. APB
 inputs feed the APB block's logic directly, which the 10 ns period allows.
 
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+Tile k's E3 flops drive tile k+1's E0 flops across a 7.992 um channel, so one boundary path is split between two
+copies of the same tile. Each tile sees the other side as a port delay counted from its own mean clock arrival:
+
+- The real path must fit 1,000 ps less 30 ps of uncertainty, 20 ps of tile pin mismatch, about 45 ps of OCV (5%
+  of about 450 ps of unshared clock on the two sides) and about 5 ps of channel wire, which leaves 900 ps.
+- The output side may take 970 ps less its output delay, and the input side 970 ps less its input delay, so the
+  two delays must add up to at least 1,940 - 900 = 1,040 ps.
+- We give each side 525 ps. The tile then has 445 ps from E3's clock to its east pin and from its west pin to E0,
+  after the tree, and 340 ps before it (with the 135 ps pre-tree uncertainty).
+
+Hold is split the same way. The input's minimum delay is -32 ps, so every input path must bring 40 ps of hold
+margin of its own (8 ps of uncertainty plus 32 ps), and every output must arrive at least 8 ps after the mean
+edge. Together that is 48 ps against the 47 ps a boundary needs at FF (20 ps of pin mismatch, 19 ps of OCV and
+8 ps of uncertainty). The plan's lead of E0 over E3 stays as margin on top.
+
+========================================= ================== =================
+tile ports                                input delay ps     output delay ps
+========================================= ================== =================
+casc_in*, cfg_in_*, scan_in*, rst_n       -32 to 525         --
+casc_out*, cfg_out_*, scan_out*           --                 0 to 525
+scan_en_in, test_mode_in and their outs   -32 to 350         0 to 350
+========================================= ================== =================
+
+Scan enable and test mode are constant in both modes (case analysis), so their budgets only bound the
+feedthrough for integration. Every input is driven by BUFx2_ASAP7_75t_L and every output sees 4 fF, the
+neighbour's port buffer and the channel.
+
 Cells and flops
 ~~~~~~~~~~~~~~~
 
