@@ -17,6 +17,7 @@ run  level      commit      stage reached    WNS ps     TNS ps      hold ps    o
 06a  olr_tile   9ccc841     GDS, sign-off    +62.3      0           +4.1       0         0      3,133      06-tile-route-signoff
 06b  olr_tile   9ccc841     GDS, sign-off    +75.7      0           +5.1       0         0      3,147      06-tile-route-signoff
 07   olr_top    9fdc5e3     bench, mutants   --         --          --         --        --     --         07-top-bench-mutants
+08   olr_top    9fdc5e3     clock tree       +23.0      0           +3.4       --        --     --         08-top-clock-tree
 ===  =========  ==========  ===============  =========  ==========  =========  ========  =====  =========  ===============
 
 Area is the standard-cell area without taps and fill (the tile's row 01 is before scan insertion).

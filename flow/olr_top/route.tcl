@@ -78,15 +78,22 @@ if {[check_antennas -report_file $build/reports/antenna_global.txt] > 0} {
 }
 
 # FILL
-# Fill and decap cells go in before detailed routing, so that the router sees their metal.
+# Fill and decap cells go in before detailed routing, so that the router sees their metal. The placer keeps
+# each threshold flavour's implant apart, so every gap needs fill of its neighbours' flavour.
 set cell_area [sta::format_area [rsz::design_area] 1]
-filler_placement $fill_cells
+set flavour_fill {}
+foreach suffix {L R SL} {
+    foreach cell $fill_cells {
+        lappend flavour_fill [regsub {_L$} $cell _$suffix]
+    }
+}
+filler_placement $flavour_fill
 check_placement -verbose
 global_connect
 
 # DETAILED ROUTE
 set drc_report $build/reports/route_drc.rpt
-detailed_route -output_drc $drc_report -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $drc_report -verbose 1
 set antennas [check_antennas -report_file $build/reports/antenna_route.txt]
 
 # CHECKS
