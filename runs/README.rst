@@ -18,6 +18,7 @@ run  level      commit      stage reached    WNS ps     TNS ps      hold ps    o
 06b  olr_tile   9ccc841     GDS, sign-off    +75.7      0           +5.1       0         0      3,147      06-tile-route-signoff
 07   olr_top    9fdc5e3     bench, mutants   --         --          --         --        --     --         07-top-bench-mutants
 08   olr_top    9fdc5e3     clock tree       +23.0      0           +3.4       --        --     --         08-top-clock-tree
+09   olr_top    52f50d0     global route     -9.9       --          -1.0       0         --     --         09-top-global-route
 ===  =========  ==========  ===============  =========  ==========  =========  ========  =====  =========  ===============
 
 Area is the standard-cell area without taps and fill (the tile's row 01 is before scan insertion).
