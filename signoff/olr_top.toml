@@ -37,6 +37,7 @@ name = "olr_tile"
 lef = "build/olr_tile/views/olr_tile.lef"
 gds = "build/olr_tile/6_final.gds"
 lib = { slow = "$tile_views/olr_tile_ss.lib", typical = "$tile_views/olr_tile_tt.lib", fast = "$tile_views/olr_tile_ff.lib" }
+report = "build/signoff_tile/report.json"
 
 [power]
 macro_mw.fakeram7_256x32 = 3.0

@@ -15,7 +15,7 @@ foreach corner {SS TT FF} {
     read_liberty -corner $corner $lib_dir/fakeram7_256x32.lib
     read_liberty -corner $corner $views/olr_tile_[string tolower $corner].lib
 }
-read_db $build/6_route.odb
+read_db $build/6_eco.odb
 set ::clock_tree_built 1
 read_constraints constraints/olr_top.func.sdc
 set block [ord::get_db_block]

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] .. platform.tcl]
 source [file join [file dirname [info script]] checks.tcl]
-set_thread_count 4
+set_thread_count 8
 set build build/olr_top
 set views $::env(TILE_VIEWS)
 
@@ -55,8 +55,11 @@ foreach corner {SS FF} {
 }
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5 -sequence unbuffer,sizeup,swap,buffer,vt_swap
-repair_timing -hold -hold_margin 5
+# Hold buffers and legalisation cost setup slack (run 09 went from +6.3 ps after setup repair to -9.9 ps), so
+# setup is repaired again after hold, and both keep 10 ps for the difference to extracted parasitics.
+repair_timing -setup -setup_margin 10 -sequence unbuffer,sizeup,swap,buffer,vt_swap
+repair_timing -hold -hold_margin 10
+repair_timing -setup -setup_margin 10 -sequence sizeup,swap,vt_swap
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
@@ -92,8 +95,10 @@ check_placement -verbose
 global_connect
 
 # DETAILED ROUTE
+# The database is written at once, because detailed routing takes most of the run.
 set drc_report $build/reports/route_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
+write_db $build/6_route.odb
 set antennas [check_antennas -report_file $build/reports/antenna_route.txt]
 
 # CHECKS
@@ -103,14 +108,10 @@ if {[file exists $drc_report]} {
     set violations [regexp -all -line {^\s*violation type} [read $stream]]
     close $stream
 }
-set wire_length 0
 set unrouted {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set wire_length [expr {$wire_length + [$wire getLength]}]
-    } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
         lappend unrouted [$net getName]
     }
 }
@@ -124,11 +125,9 @@ dict for {key value} $grt_slack {
 puts $stream [format "%-24s %d" drc_violations $violations]
 puts $stream [format "%-24s %d" antenna_violations $antennas]
 puts $stream [format "%-24s %d" unrouted_nets [llength $unrouted]]
-puts $stream [format "%-24s %.1f" wire_length_um [ord::dbu_to_microns $wire_length]]
 puts $stream [format "%-24s %.1f" cell_area_um2 $cell_area]
 close $stream
 
-write_db $build/6_route.odb
 if {$violations > 0 || [llength $unrouted] > 0} {
     puts "detailed routing left $violations violations and [llength $unrouted] unrouted nets"
     exit 1

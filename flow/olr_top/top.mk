@@ -11,9 +11,10 @@ TOP_VIEW_FILES := $(TILE_VIEWS)/olr_tile.lef $(foreach corner,ss tt ff,$(TILE_VI
 # which would let make start the tile flow from here: the recipes only check that they are there.
 check_tile_files = for file in $(1); do test -f $$file || { echo "$$file is missing: run the tile flow first"; exit 1; }; done
 
-.PHONY: olr_top-synth olr_top-views olr_top-tile-insertion olr_top-floorplan olr_top-pdn olr_top-place olr_top-cts \
-	olr_top-route olr_top-final olr_top-clock olr_top-signoff olr_top-early olr_top-clean
+.PHONY: olr_top olr_top-synth olr_top-views olr_top-tile-insertion olr_top-floorplan olr_top-pdn olr_top-place olr_top-cts \
+	olr_top-route olr_top-eco olr_top-final olr_top-clock olr_top-signoff olr_top-early olr_top-clean
 
+olr_top: olr_top-final
 olr_top-synth: $(TOP_BUILD)/1_synth.v
 olr_top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 olr_top-pdn: $(TOP_BUILD)/3_pdn.odb
@@ -98,10 +99,18 @@ $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/5_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLO
 	|| (tail -20 $(TOP_BUILD)/route.log; exit 1)
 	cat $(TOP_BUILD)/reports/route_summary.txt
 
+# ECO
+# The routed database is extracted and timed. A setup or hold miss is repaired in place, and only the nets of
+# changed cells are rerouted; with no miss the database goes on as it is.
+$(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/6_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/checks.tcl $(TOP_SDC)
+	TILE_VIEWS=$(TILE_VIEWS) $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/eco.log 2>&1 \
+	|| (tail -20 $(TOP_BUILD)/eco.log; exit 1)
+	grep -E "^(Routed|ECO|No setup)" $(TOP_BUILD)/eco.log
+
 # FINAL VIEWS
 # The DEF, netlist, SDC, one SPEF a corner and the picture come from the same session as the final database.
 TOP_FINAL := $(addprefix $(TOP_BUILD)/6_final,.odb .def .v .sdc _ss.spef _tt.spef _ff.spef .png)
-$(TOP_FINAL) &: $(TOP_BUILD)/6_route.odb $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/checks.tcl $(TOP_SDC)
+$(TOP_FINAL) &: $(TOP_BUILD)/6_eco.odb $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/checks.tcl $(TOP_SDC)
 	QT_QPA_PLATFORM=offscreen TILE_VIEWS=$(TILE_VIEWS) $(TOP_OPENROAD) $(TOP_FLOW)/finish.tcl > $(TOP_BUILD)/finish.log 2>&1 \
 	|| (tail -20 $(TOP_BUILD)/finish.log; exit 1)
 	cat $(TOP_BUILD)/reports/final_summary.txt
@@ -118,6 +127,7 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_FLOW)/stream.py
 	grep -E "shapes|Streamed|ERROR" $(TOP_BUILD)/stream.log
 
 olr_top-route: $(TOP_BUILD)/6_route.odb
+olr_top-eco: $(TOP_BUILD)/6_eco.odb
 olr_top-final: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.png
 
 # CLOCK REPORT

@@ -11,9 +11,9 @@ mkdir -p "$work"
 # DESIGN FILES
 # A %c in a SPEF name stands for the corner in lower case (ss, ff).
 top_netlist=${TOP_NETLIST:-build/olr_top/6_final.v}
-top_spef=${TOP_SPEF:-build/olr_top/6_final.spef}
+top_spef=${TOP_SPEF:-build/olr_top/6_final_%c.spef}
 tile_netlist=${TILE_NETLIST:-build/olr_tile/6_final.v}
-tile_spef=${TILE_SPEF:-build/olr_tile/6_final.spef}
+tile_spef=${TILE_SPEF:-build/olr_tile/6_final_%c.spef}
 tile_views=${TILE_VIEWS:-build/olr_tile/views}
 
 # With --placed, both levels come from their placed databases with parasitics estimated from placement,
