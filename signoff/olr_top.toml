@@ -2,14 +2,17 @@ include = "signoff/olr_top.limits.toml"
 design = "designs/olr_top.json"
 patience = 4
 
-# The tile's delivered views; CI points this at interim views of the placed tile.
+# The build folders and the tile's delivered views. CI points tile_views at interim views of the placed tile.
 [vars]
+top_build = "build/olr_top"
+tile_build = "build/olr_tile"
 tile_views = "build/olr_tile/views"
+tile_report = "build/signoff_tile/report.json"
 
 [files]
-synth = "build/olr_top/1_synth.v"
-odb = "build/olr_top/6_final.odb"
-gds = "build/olr_top/6_final.gds"
+synth = "$top_build/1_synth.v"
+odb = "$top_build/6_final.odb"
+gds = "$top_build/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -34,10 +37,10 @@ name = "fakeram7_256x32"
 
 [[macro]]
 name = "olr_tile"
-lef = "build/olr_tile/views/olr_tile.lef"
-gds = "build/olr_tile/6_final.gds"
+lef = "$tile_views/olr_tile.lef"
+gds = "$tile_build/6_final.gds"
 lib = { slow = "$tile_views/olr_tile_ss.lib", typical = "$tile_views/olr_tile_tt.lib", fast = "$tile_views/olr_tile_ff.lib" }
-report = "build/signoff_tile/report.json"
+report = "$tile_report"
 
 [power]
 macro_mw.fakeram7_256x32 = 3.0

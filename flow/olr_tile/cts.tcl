@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] .. platform.tcl]
 set_thread_count 8
-set build build/olr_tile
+set build [expr {[info exists ::env(TILE_BUILD)] ? $::env(TILE_BUILD) : "build/olr_tile"}]
 
 # DESIGN
 # The slow and the fast corner are loaded together, so that setup and hold are repaired in one pass.
@@ -28,9 +28,10 @@ set ::clock_tree_built 1
 read_constraints constraints/olr_tile.func.sdc
 estimate_parasitics -placement
 
-# E0 AHEAD OF E3
-# E0 is clocked 10 to 20 ps before E3 at every corner, and both stay close to the mean of all flops. A delay
-# cell ahead of E3's clock gate makes the lead, and the leaf buffers then even out each group.
+# CLOCK ARRIVAL TARGETS
+# E0 is clocked 10 to 20 ps before E3 at every corner, and every port flop stays within 15 ps of the mean of all
+# flops. E0 and E3 are each balanced on their own, two delay cells ahead of the E3 gate set the lead, and the
+# other subtrees are then moved to the midpoint between the E0 and E3 means.
 
 proc clock_group {pin} {
     set name [get_full_name [get_cells -of_objects $pin]]
@@ -42,125 +43,218 @@ proc clock_group {pin} {
     return core
 }
 
-proc register_clock_pins {} {
-    return [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"]
-}
-
-proc late_arrival {pins} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    }
-    return [expr {$total / [llength $pins]}]
-}
-
-# Size a clock buffer for the least distance between the mean arrival of the given flops and the target. A
-# size change leaves the wires as they are, so each trial needs only a timing update. A size that gives the
-# flops a clock slew over 60 ps at SS is passed over, which keeps them under the 60 ps limit at TT. Where every
-# size does, the one with the least slew is kept.
-proc size_for_arrival {buffer pins target cells} {
-    set best {}
-    set sharpest {}
-    foreach cell $cells {
-        replace_cell $buffer $cell
-        set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
-        if {$sharpest eq {} || $slew < [lindex $sharpest 1]} {
-            set sharpest [list $cell $slew]
-        }
-        if {$slew > 60.0} continue
-        set error [expr {abs([late_arrival $pins] - $target)}]
-        if {$best eq {} || $error < [lindex $best 1]} {
-            set best [list $cell $error]
-        }
-    }
-    replace_cell $buffer [lindex [expr {$best eq {} ? $sharpest : $best}] 0]
-}
-
 proc driver_of {pin} {
     return [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
 }
 
-set e0_pins {}
-set e3_pins {}
-foreach pin [register_clock_pins] {
-    switch [clock_group $pin] {
-        E0 { lappend e0_pins $pin }
-        E3 { lappend e3_pins $pin }
+proc clock_input {cell} {
+    if {[string match ICG* [get_property $cell ref_name]]} {
+        return [get_pins -of_objects $cell -filter "name == CLK"]
     }
+    return [get_pins -of_objects $cell -filter "direction == input"]
 }
 
-# The delay cell may be a hold buffer of any flavour: one cell on a clock net does not crowd the pins, and the
-# flavours differ in how much their delay grows from FF to SS. The cell with the most room inside the window at
-# both corners is kept. Late arrivals are those at SS and early ones those at FF, each with its 5% derate taken
-# out. Routed clock wires are faster than this estimate, and on an earlier run the lead lost 5.8 ps at SS and
-# 3.2 ps at FF after extraction, so those amounts are taken off here.
-proc early_arrival {pins} {
+# The arrivals are taken at each corner without its 5% derate: late ones at SS and early ones at FF.
+proc slow_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins] / 1.05}]
+}
+
+proc fast_arrival {pins} {
     set total 0.0
     foreach pin $pins {
         set total [expr {$total + [get_property $pin arrival_min_rise]}]
     }
-    return [expr {$total / [llength $pins]}]
+    return [expr {$total / [llength $pins] / 0.95}]
 }
 
-set gate_clock [get_pins u_gate_e3*/CLK]
-set location [[sta::sta_to_db_pin $gate_clock] getAvgXY]
-insert_buffer -net [get_nets -of_objects $gate_clock] -load_pins $gate_clock -buffer_cell BUFx2_ASAP7_75t_L \
-    -buffer_name e3_clock_delay -net_name e3_clock_delay_net \
-    -location [list [ord::dbu_to_microns [lindex $location 1]] [ord::dbu_to_microns [lindex $location 2]]]
+# FLOPS BY SUBTREE
+# Every flop is listed under each clock buffer above it up to its clock gate. The ungated register tree starts
+# from a chain of latency buffers on the clock port, and its root is the highest buffer that no gated flop
+# shares.
+set flop_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock == 1"]
+set below [dict create]
+set depth [dict create]
+set shared [dict create]
+set subtree_of [dict create]
+foreach pin $flop_pins {
+    set path {}
+    set gate ""
+    set cell [driver_of $pin]
+    while {$cell ne {}} {
+        set name [get_full_name $cell]
+        if {[string match ICG* [get_property $cell ref_name]]} {
+            set gate $name
+            break
+        }
+        lappend path $name
+        set cell [driver_of [clock_input $cell]]
+    }
+    dict set subtree_of $pin [list $gate $path]
+    while {$gate ne "" && $cell ne {}} {
+        set cell [driver_of [clock_input $cell]]
+        if {$cell ne {}} {
+            dict set shared [get_full_name $cell] 1
+        }
+    }
+}
+set subtrees [dict create]
+dict for {pin entry} $subtree_of {
+    lassign $entry gate path
+    if {$gate eq ""} {
+        set path [lmap name $path {expr {[dict exists $shared $name] ? [break] : $name}}]
+        set gate [lindex $path end]
+        dict set subtree_of $pin [list $gate $path]
+    }
+    dict lappend subtrees $gate $pin
+    set level 0
+    foreach name $path {
+        dict lappend below $name $pin
+        incr level
+        if {![dict exists $depth $name] || [dict get $depth $name] < $level} {
+            dict set depth $name $level
+        }
+    }
+}
+
+set e0_pins [lmap pin $flop_pins {expr {[clock_group $pin] eq "E0" ? $pin : [continue]}}]
+set e3_pins [lmap pin $flop_pins {expr {[clock_group $pin] eq "E3" ? $pin : [continue]}}]
+set e3_gate [get_full_name [get_cells -of_objects [get_pins u_gate_e3*/CLK]]]
+set e0_gate [get_full_name [get_cells -of_objects [get_pins u_gate_e0*/CLK]]]
+
+# Two cells in series ahead of the E3 gate, so that the lead can be set in finer steps.
+set e3_delay {}
+foreach name {e3_clock_delay e3_clock_delay_first} {
+    set pin [clock_input [get_cells [expr {$e3_delay eq {} ? $e3_gate : [lindex $e3_delay 0]}]]]
+    set location [[sta::sta_to_db_pin $pin] getAvgXY]
+    insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L \
+        -buffer_name $name -net_name ${name}_net \
+        -location [list [ord::dbu_to_microns [lindex $location 1]] [ord::dbu_to_microns [lindex $location 2]]]
+    set e3_delay [linsert $e3_delay 0 [get_full_name [driver_of $pin]]]
+}
+
+# SIZING
+# A size change re-estimates only the nets of the changed cell, and those come out a few ps faster than in a
+# full estimate, which also shifts the sibling cells. Each trial is therefore read as a change against the same
+# cell's own trial at its present size, and added to the arrival of a full estimate. A size that gives the
+# flops a clock slew over 60 ps at SS is passed over, which keeps them under the 60 ps limit at TT.
+proc size_cell {name pins base cells cost} {
+    set cell [get_cells $name]
+    set present [get_property [get_lib_cells -of_objects $cell] name]
+    if {$present ni $cells} {
+        lappend cells $present
+    }
+    set trials [dict create]
+    foreach size $cells {
+        replace_cell $cell $size
+        set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+        dict set trials $size [list [slow_arrival $pins] [fast_arrival $pins] $slew]
+    }
+    lassign [dict get $trials $present] slow_now fast_now
+    set best {}
+    dict for {size trial} $trials {
+        lassign $trial slow fast slew
+        if {$slew > 60.0 && $size ne $present} continue
+        set error [apply $cost [expr {[lindex $base 0] + $slow - $slow_now}] [expr {[lindex $base 1] + $fast - $fast_now}]]
+        if {$best eq {} || $error < [lindex $best 1]} {
+            set best [list $size $error]
+        }
+    }
+    replace_cell $cell [lindex $best 0]
+    return [lindex $best 0]
+}
+
+# Buffers nearer the gate go first, and the parasitics are estimated afresh before every level.
+proc balance {gates targets passes} {
+    set cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+        BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    set levels [lsort -unique -integer -decreasing [dict values $::depth]]
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        foreach level $levels {
+            estimate_parasitics -placement
+            set work {}
+            dict for {name pins} $::below {
+                set gate [lindex [dict get $::subtree_of [lindex $pins 0]] 0]
+                if {$name eq $gate || $gate ni $gates || [dict get $::depth $name] != $level} continue
+                lappend work $name $pins $gate [list [slow_arrival $pins] [fast_arrival $pins]]
+            }
+            foreach {name pins gate base} $work {
+                set target [dict get $targets $gate]
+                size_cell $name $pins $base $cells [list {slow fast} "expr {abs(\$slow - $target)}"]
+            }
+        }
+    }
+    estimate_parasitics -placement
+}
+
+# E0 AND E3 BALANCE
 estimate_parasitics -placement
-set delay_cell [driver_of $gate_clock]
-set best {}
-foreach cell {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L
-              HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_L} {
-    replace_cell $delay_cell $cell
-    set slow [expr {([late_arrival $e3_pins] - [late_arrival $e0_pins]) / 1.05 - 5.8}]
-    set fast [expr {([early_arrival $e3_pins] - [early_arrival $e0_pins]) / 0.95 - 3.2}]
-    set room [tcl::mathfunc::min [expr {$slow - 10}] [expr {20 - $slow}] [expr {$fast - 10}] [expr {20 - $fast}]]
-    puts [format "E3 delay cell %s: expected lead %.1f ps at SS, %.1f ps at FF" $cell $slow $fast]
-    if {$best eq {} || $room > [lindex $best 1]} {
-        set best [list $cell $room]
-    }
-}
-replace_cell $delay_cell [lindex $best 0]
-set lead [expr {[late_arrival $e3_pins] - [late_arrival $e0_pins]}]
+set e0_target [slow_arrival [dict get $subtrees $e0_gate]]
+set e3_target [slow_arrival [dict get $subtrees $e3_gate]]
+balance [list $e0_gate $e3_gate] [dict create $e0_gate $e0_target $e3_gate $e3_target] 3
 
-# Every leaf buffer, or clock gate where it drives flops itself, is then sized so that its flops arrive at
-# their group's target: E0 at the E0 mean, E3 one lead later, and all other flops a little past halfway, which
-# centres the mean of all flops between E0 and E3 because the E2 gate is faster than the rest. A leaf whose
-# flops are mixed (the ungated ones) counts as core. The targets follow the E0 mean, which rises as its early
-# leaves are slowed, so sizing runs three times.
-set leaves [dict create]
-foreach pin [register_clock_pins] {
-    set driver [driver_of $pin]
-    if {[regexp {^(BUF|ICG)} [get_property $driver ref_name]]} {
-        dict lappend leaves [get_full_name $driver] $pin
+# E3 DELAY CELLS
+# The delay cells are mostly of the fast flavour, whose delay grows least from FF to SS, and one cell on a
+# clock net does not crowd the pins. Routed clock wires are faster than this estimate, and on the last routed
+# tile the lead read here lost 5.9 ps at SS and 1.8 ps at FF after extraction, so those amounts are taken off. The
+# pair with the most room inside the 10 to 20 ps window at both corners is kept. As in the sizing, each trial
+# is read as a change against the present pair.
+set delay_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_L
+    BUFx4_ASAP7_75t_L}
+set e0_slow [slow_arrival $e0_pins]
+set e0_fast [fast_arrival $e0_pins]
+set e3_slow [slow_arrival $e3_pins]
+set e3_fast [fast_arrival $e3_pins]
+set trials {}
+foreach first $delay_cells {
+    foreach second $delay_cells {
+        replace_cell [get_cells [lindex $e3_delay 0]] $first
+        replace_cell [get_cells [lindex $e3_delay 1]] $second
+        lappend trials [list $first $second [slow_arrival $e3_pins] [fast_arrival $e3_pins]]
     }
 }
-set leaf_group [dict create]
-set e0_leaf_pins {}
-dict for {driver pins} $leaves {
-    set groups [lsort -unique [lmap pin $pins {clock_group $pin}]]
-    dict set leaf_group $driver [expr {[llength $groups] == 1 ? $groups : "core"}]
-    if {$groups eq "E0"} {
-        lappend e0_leaf_pins {*}$pins
+foreach name $e3_delay {
+    replace_cell [get_cells $name] BUFx2_ASAP7_75t_L
+}
+set slow_now [slow_arrival $e3_pins]
+set fast_now [fast_arrival $e3_pins]
+set best {}
+foreach trial $trials {
+    lassign $trial first second slow fast
+    set slow [expr {$e3_slow + $slow - $slow_now - $e0_slow - 5.9}]
+    set fast [expr {$e3_fast + $fast - $fast_now - $e0_fast - 1.8}]
+    set room [tcl::mathfunc::min [expr {$slow - 10}] [expr {20 - $slow}] [expr {$fast - 10}] [expr {20 - $fast}]]
+    if {$best eq {} || $room > [lindex $best 2]} {
+        set best [list $first $second $room $slow $fast]
     }
 }
-set buffer_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-    BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set gate_cells {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-for {set pass 0} {$pass < 3} {incr pass} {
-    set e0_mean [late_arrival $e0_leaf_pins]
-    set target [dict create E0 $e0_mean core [expr {$e0_mean + 0.6 * $lead}] E3 [expr {$e0_mean + $lead}]]
-    dict for {driver pins} $leaves {
-        set cell [get_cells $driver]
-        set cells [expr {[string match ICG* [get_property $cell ref_name]] ? $gate_cells : $buffer_cells}]
-        size_for_arrival $cell $pins [dict get $target [dict get $leaf_group $driver]] $cells
-    }
-}
+replace_cell [get_cells [lindex $e3_delay 0]] [lindex $best 0]
+replace_cell [get_cells [lindex $e3_delay 1]] [lindex $best 1]
+puts [format "E3 delay cells %s and %s: expected lead %.1f ps at SS and %.1f ps at FF after extraction" \
+    {*}[lreplace $best 2 2]]
+estimate_parasitics -placement
+puts [format "Lead before extraction: %.1f ps at SS, %.1f ps at FF" [expr {[slow_arrival $e3_pins] - [slow_arrival $e0_pins]}] \
+    [expr {[fast_arrival $e3_pins] - [fast_arrival $e0_pins]}]]
+
+# OTHER SUBTREES
+# The midpoint between the E0 and E3 means puts the mean of all flops there and leaves E0 and E3 the same room
+# on either side.
+set middle [expr {([slow_arrival $e0_pins] + [slow_arrival $e3_pins]) / 2}]
+set others [lmap gate [dict keys $subtrees] {expr {$gate in [list $e0_gate $e3_gate] ? [continue] : $gate}}]
+balance $others [dict create {*}[concat {*}[lmap gate $others {list $gate $middle}]]] 2
 detailed_placement
 estimate_parasitics -placement
-puts [format "Late arrival at SS: E0 %.1f ps, E3 %.1f ps, all flops %.1f ps" [late_arrival $e0_pins] \
-    [late_arrival $e3_pins] [late_arrival [register_clock_pins]]]
+
+foreach corner {slow fast} {
+    set line [format "%s arrival:" [string totitle $corner]]
+    dict for {gate pins} $subtrees {
+        append line [format " %s %.1f (%d)" $gate [${corner}_arrival $pins] [llength $pins]]
+    }
+    puts "$line, all flops [format %.1f [${corner}_arrival $flop_pins]] ps"
+}
 
 # SCAN ENABLE
 # The scan enable reaches every flop and clock gate straight from its port, because port buffering passes over

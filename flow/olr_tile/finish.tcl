@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] .. platform.tcl]
 set_thread_count 8
-set build build/olr_tile
+set build [expr {[info exists ::env(TILE_BUILD)] ? $::env(TILE_BUILD) : "build/olr_tile"}]
 file mkdir $build/reports
 
 # DESIGN
