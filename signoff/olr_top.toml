@@ -31,6 +31,61 @@ output_ns = [0.0, 0.3]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0, "u_tile_0/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops in synthesis, but the chains are stitched at placement, so the scan inputs and outputs, every flop's scan input and the scan inputs of tile 0, where the top's chains enter the tiles, are wired only in the layout; the tile ignores its scan inputs while scan_en is low"
+
+# REGISTER MAP
+# Bits that no register holds are ignored on writes and read 0 (Filefish-OLR interface, section Register map),
+# and the registers are word aligned.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[21]", "apb_pwdata[22]",
+    "apb_pwdata[23]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "byte address bits of word-aligned registers, and write data bits that no register holds"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[21]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "read data bits that no register holds read 0"
+
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage_first_reg", "u_core_reset_sync.stage_second_reg"]
+reason = "asynchronous core reset, asserted at once and released through two core_clk stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_reset_sync.stage_first_reg", "u_apb_reset_sync.stage_second_reg"]
+reason = "asynchronous APB reset, asserted at once and released through two apb_clk stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_reg", "u_apb.apb_ready_reg", "u_cfg_ctrl.load_busy_reg", "u_cmd_sync.acknowledge_reg",
+    "u_cmd_sync.core_ready_reg"]
+reason = "single-bit levels of the command handshake and the status flags, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_command[*]_reg", "u_apb.g_step[*].step[*]_reg", "u_apb.ref_class[*]_reg",
+    "u_apb.offset_eg[*]_reg", "u_apb.offset_tau[*]_reg", "u_apb.offset_jet[*]_reg", "u_apb.offset_mu[*]_reg"]
+to = ["u_cmd_sync.command[*]_reg", "u_cmd_sync.load_steps[*]_reg", "u_cmd_sync.ref_copy[*]_reg",
+    "u_cmd_sync.offset_eg_copy[*]_reg", "u_cmd_sync.offset_tau_copy[*]_reg", "u_cmd_sync.offset_jet_copy[*]_reg",
+    "u_cmd_sync.offset_mu_copy[*]_reg"]
+reason = "held by the APB side while its request is high, and copied in the core only when the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_sync.refused_reg", "u_cmd_sync.core_status[*]_reg"]
+to = ["apb_pslverr_reg", "u_apb.core_reset_seen_reg", "u_apb.load_started_reg", "apb_prdata[*]_reg"]
+reason = "held by the core while its acknowledge is high, and read by the APB side only when the synchronized acknowledge is seen"
+
 # MACROS
 [[macro]]
 name = "fakeram7_256x32"

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] .. platform.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 set_thread_count 4
-set build build/olr_top
+set build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/olr_top"}]
 set views $::env(TILE_VIEWS)
 file mkdir $build/reports
 
@@ -95,15 +95,27 @@ proc location {iterm} {
 
 # Sizes a cell for the least distance between the mean arrival of the given pins and the target, and returns
 # that arrival. A trial reads the timing without new parasitics, which runs about 12 ps early on the changed
-# pins, so the caller estimates parasitics afterwards and may choose again with that error as the offset.
+# pins, so the caller estimates parasitics afterwards and may choose again with that error as the offset. A
+# size that gives the pins a clock slew over 55 ps at SS is passed over, because run 10 slowed a leaf of ten
+# compaction flops with a BUFx2 and broke the 60 ps clock slew limit at TT. Where every size does, the one with
+# the least slew is kept.
 proc choose_size {cell pins target masters offset} {
     set best {}
+    set sharpest {}
     foreach master $masters {
         replace_cell $cell $master
+        set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+        if {$sharpest eq {} || $slew < [lindex $sharpest 1]} {
+            set sharpest [list $master $slew [arrival $pins]]
+        }
+        if {$slew > 55.0} continue
         set error [expr {abs([arrival $pins] + $offset - $target)}]
         if {$best eq {} || $error < [lindex $best 1]} {
             set best [list $master $error [arrival $pins]]
         }
+    }
+    if {$best eq {}} {
+        set best $sharpest
     }
     replace_cell $cell [lindex $best 0]
     return [lindex $best 2]
@@ -455,12 +467,29 @@ foreach {pins group_target} $facing {
 # SRAM CLOCK PINS
 # Each SRAM clock pin gets a buffer of its own, hung on the net that feeds the leaf buffer of the nearest
 # ungated register and sized so that the pin arrives with the feeder flops that drive the SRAM's inputs. A pin
-# hung on a leaf would add 25 fF to it and delay that leaf's flops by about 30 ps.
+# hung on a leaf would add 25 fF to it and delay that leaf's flops by about 30 ps. A net counts as ungated only
+# if no clock gate stands between it and the clock port: run 10 hung two SRAMs below a gate, two buffers down,
+# which the timing did not show and the gate-level simulation did.
+proc ungated {net} {
+    for {set level 0} {$level < 40} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [expr {[$net getName] eq [$::clock_net getName]}]
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 0
+}
+
 set ungated_leaves {}
 foreach pin $register_pins {
     set leaf [driver_of $pin]
     if {[string match BUF* [get_property $leaf ref_name]] &&
-        [string match BUF* [get_property [driver_of [get_pins [get_full_name $leaf]/A]] ref_name]]} {
+        [ungated [[[sta::sta_to_db_inst $leaf] findITerm A] getNet]]} {
         lappend ungated_leaves $leaf
     }
 }
@@ -502,7 +531,7 @@ foreach inst $srams {
         size_for_arrival [get_cells ${name}_clock] $sram_pin [arrival $feeders] $buffer_cells
         if {[arrival $sram_pin] < [arrival $feeders] + 5.0} break
         set driver [[$parent getFirstOutput] getInst]
-        if {![string match BUF* [[$driver getMaster] getName]]} break
+        if {![string match BUF* [[$driver getMaster] getName]] || ![ungated [[$driver findITerm A] getNet]]} break
         set parent [[$driver findITerm A] getNet]
         [$buffer findITerm A] disconnect
         [$buffer findITerm A] connect $parent
@@ -511,6 +540,11 @@ foreach inst $srams {
     incr delay_buffers [delay_to_target [get_cells ${name}_clock] $sram_pin [arrival $feeders] ${name}_clock_delay]
     puts [format "SRAM %s: clock pin at %.1f ps, %d feeder flops at %.1f ps" $name [arrival $sram_pin] \
         [llength $feeders] [arrival $feeders]]
+}
+foreach inst $srams {
+    if {![ungated [[$inst findITerm clk] getNet]]} {
+        error "[$inst getName] is clocked below a clock gate"
+    }
 }
 detailed_placement
 estimate_parasitics -placement

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] .. platform.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 set_thread_count 8
-set build build/olr_top
+set build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/olr_top"}]
 set views $::env(TILE_VIEWS)
 
 # DESIGN
@@ -24,13 +24,9 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # EXTRACTED TIMING
-# The routed database is extracted here, with the rules that the finishing stage uses, so that the repair
-# reads the same parasitics as the final report.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/eco_extracted.spef
+# The parasitics come from the extraction stage, with the rules that the finishing stage uses.
 foreach corner {SS FF} {
-    read_spef -corner $corner $build/eco_extracted.spef
+    read_spef -corner $corner $build/6_route.spef
 }
 
 proc worst {corner path} {
@@ -48,6 +44,13 @@ proc slack_summary {label} {
 }
 slack_summary "Routed, extracted:"
 
+proc electrical_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    set text [sta::redirect_string_end]
+    return [regexp -all {VIOLATED} $text]
+}
+
 set misses 0
 foreach mode {func shift} {
     read_constraints constraints/olr_top.$mode.sdc
@@ -56,9 +59,11 @@ foreach mode {func shift} {
     }
 }
 read_constraints constraints/olr_top.func.sdc
-if {$misses == 0} {
-    puts "No setup or hold miss on the extracted routing: the routed database goes on unchanged."
-    write_db $build/6_eco.odb
+set electrical [electrical_violators]
+puts "Slew, capacitance and fanout violators: $electrical"
+if {$misses == 0 && $electrical == 0} {
+    puts "No setup, hold or electrical miss on the extracted routing: the routed database goes on unchanged."
+    file copy -force $build/6_route.odb $build/6_eco.odb
     exit 0
 }
 
@@ -78,7 +83,11 @@ set before [cell_states $block]
 global_route -start_incremental
 
 # REPAIR
-# Hold first at FF in both modes, then setup at SS, each with a margin of 3 ps for the reroute.
+# Slew and capacitance first, then hold at FF in both modes, then setup at SS, each timing repair with a margin
+# of 3 ps for the reroute.
+if {$electrical > 0} {
+    repair_design
+}
 foreach mode {func shift} {
     read_constraints constraints/olr_top.$mode.sdc
     if {[worst FF min] < 3} {
@@ -130,6 +139,8 @@ if {[file exists $drc_report]} {
     close $stream
 }
 check_top_supplies $block
+estimate_parasitics -global_routing
+puts "ECO: slew, capacitance and fanout violators after repair, estimated: [electrical_violators]"
 write_db $build/6_eco.odb
 puts "ECO: [dict size $changed_nets] nets rerouted, $violations routing violations"
 if {$violations > 0} {

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] .. platform.tcl]
 set_thread_count 4
-set build build/olr_top
+set build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/olr_top"}]
 set views $::env(TILE_VIEWS)
 
 # DESIGN

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] .. platform.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 set_thread_count 8
-set build build/olr_top
+set build [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/olr_top"}]
 set views $::env(TILE_VIEWS)
 
 # DESIGN
@@ -54,7 +54,9 @@ foreach corner {SS FF} {
         [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
 }
 global_route -start_incremental
-repair_design
+# Run 10 met the slew limit here and broke it by up to 76 ps on the side channel's long stage-to-stage wires
+# after detailed routing, so the repair keeps a margin of 20%.
+repair_design -slew_margin 20 -cap_margin 20
 # Hold buffers and legalisation cost setup slack (run 09 went from +6.3 ps after setup repair to -9.9 ps), so
 # setup is repaired again after hold, and both keep 10 ps for the difference to extracted parasitics.
 repair_timing -setup -setup_margin 10 -sequence unbuffer,sizeup,swap,buffer,vt_swap

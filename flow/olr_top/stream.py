@@ -4,6 +4,9 @@ import sys
 
 import klayout.db as kdb
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+import def_extensions  # noqa: E402
+
 VIA_LAYERS = {"V1": (21, 0), "V2": (25, 0), "V3": (35, 0), "V4": (45, 0), "V5": (55, 0), "V6": (65, 0)}
 
 
@@ -35,8 +38,16 @@ def main():
     options.lefdef_config.lef_files = [os.path.abspath(path) for path in arguments.lef]
     options.lefdef_config.read_lef_with_def = False
 
+    # Paths that end on a short extended segment are split first (see def_extensions).
+    with open(arguments.def_file) as stream:
+        text, splits = def_extensions.rewrite(stream.read())
+    split_def = f"{arguments.out}.split.def"
+    with open(split_def, "w") as stream:
+        stream.write(text)
+    print(f"Split paths: {splits}")
     layout = kdb.Layout()
-    layout.read(arguments.def_file, options)
+    layout.read(split_def, options)
+    os.remove(split_def)
     top = layout.cell(arguments.top)
 
     # Cells stay instances. The LEF abstracts are emptied, and the vias of the DEF are kept.

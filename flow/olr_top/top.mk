@@ -102,10 +102,13 @@ $(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/5_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLO
 # ECO
 # The routed database is extracted and timed. A setup or hold miss is repaired in place, and only the nets of
 # changed cells are rerouted; with no miss the database goes on as it is.
-$(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/6_route.odb $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/checks.tcl $(TOP_SDC)
+$(TOP_BUILD)/6_route.spef: $(TOP_BUILD)/6_route.odb $(TOP_FLOW)/extract.tcl
+	$(TOP_OPENROAD) $(TOP_FLOW)/extract.tcl > $(TOP_BUILD)/extract.log 2>&1 || (tail -20 $(TOP_BUILD)/extract.log; exit 1)
+
+$(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/6_route.odb $(TOP_BUILD)/6_route.spef $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/checks.tcl $(TOP_SDC)
 	TILE_VIEWS=$(TILE_VIEWS) $(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl > $(TOP_BUILD)/eco.log 2>&1 \
 	|| (tail -20 $(TOP_BUILD)/eco.log; exit 1)
-	grep -E "^(Routed|ECO|No setup)" $(TOP_BUILD)/eco.log
+	grep -E "^(Routed|ECO|No setup|Slew)" $(TOP_BUILD)/eco.log
 
 # FINAL VIEWS
 # The DEF, netlist, SDC, one SPEF a corner and the picture come from the same session as the final database.
@@ -118,7 +121,7 @@ $(TOP_FINAL) &: $(TOP_BUILD)/6_eco.odb $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/checks
 # The tile's GDS is merged in with its own standard cells. The kit ships no GDS for its SRAM, which stays an
 # empty cell and is checked as a black box.
 TILE_GDS ?= $(TILE_BUILD)/6_final.gds
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_FLOW)/stream.py
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(TOP_FLOW)/stream.py flow/def_extensions.py
 	$(call check_tile_files,$(TILE_GDS) $(TILE_VIEWS)/olr_tile.lef)
 	$(PYTHON_EXE) $(TOP_FLOW)/stream.py --technology $(PLATFORM_DIR)/KLayout/asap7.lyt --def $< --out $@ --top olr_top \
 	--lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(TILE_CELL_LEFS) $(PLATFORM_LEF)/fakeram7_256x32.lef $(TILE_VIEWS)/olr_tile.lef \
