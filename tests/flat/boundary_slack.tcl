@@ -52,6 +52,16 @@ if {$view eq "flat"} {
 # The clocks are propagated once the top has its tree (clock buffers named clkbuf_*), as in the flow.
 set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 read_sdc constraints/olr_top.$mode.sdc
+
+# With NO_DERATE=1 both views are timed without the on-chip variation derates, which a Liberty view of the tile
+# cannot carry for the tile's own clock tree. This separates the accuracy of the view from that effect.
+if {[info exists ::env(NO_DERATE)] && $::env(NO_DERATE) eq "1"} {
+    set_timing_derate -early -cell_delay -net_delay 1.0
+    set_timing_derate -late -cell_delay -net_delay 1.0
+    set_timing_derate -early -cell_delay 1.0 [get_lib_cells */fakeram7_256x32]
+    set_timing_derate -late -cell_delay 1.0 [get_lib_cells */fakeram7_256x32]
+    puts "Derates set to 1.0"
+}
 puts "Boundary slack: $view view, mode $mode, corner $corner, clock tree built: $::clock_tree_built"
 
 # RECEIVING PINS

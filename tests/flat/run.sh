@@ -1,11 +1,20 @@
 #!/usr/bin/env bash
-# Usage: tests/flat/run.sh [--placed]
+# Usage: tests/flat/run.sh [--placed] [--no-derate]
 set -u
 
 : "${FLOW_HOME:?FLOW_HOME must point at the OpenROAD flow}"
 cd "$(dirname "$0")/../.."
 work=${WORK:-build/own_checks/flat}
 threads=${THREADS:-3}
+placed=0
+export NO_DERATE=0
+for option in "$@"; do
+  case $option in
+    --placed) placed=1 ;;
+    --no-derate) NO_DERATE=1 ;;
+    *) echo "unknown option $option"; exit 2 ;;
+  esac
+done
 mkdir -p "$work"
 
 # DESIGN FILES
@@ -18,7 +27,7 @@ tile_views=${TILE_VIEWS:-build/olr_tile/views}
 
 # With --placed, both levels come from their placed databases with parasitics estimated from placement,
 # the wire model of the tile views written before the tree.
-if [[ ${1:-} == --placed ]]; then
+if [[ $placed -eq 1 ]]; then
   for level in olr_tile olr_top; do
     extra=()
     [[ $level == olr_top ]] && extra=(TILE_LIB="$tile_views/olr_tile_ss.lib")
