@@ -571,8 +571,9 @@ total                                     1,906
 The plan put the tile at about 28,000 cells after scan insertion: 64 pair units of about 200 cells, about 1,900
 flops, the class selects, clock gates and buffers. The first synthesis measured 18,101 cells at SAT = 31 and
 13,763 at SAT = 15 before scan (run 01 of the run records), and the placed tile with scan flops and placement
-buffers has 22,441 cells and 2,833 um2 (run 02). SAT = 31 comes nearest to the plan, so it stays, and we correct
-the planned tile size to about 22,500 cells.
+buffers has 22,441 cells and 2,833 um2 (run 02). SAT = 31 comes nearest to the plan, so it stays. With the clock
+tree, hold buffers and repair the routed tile has 26,392 cells and 3,162 um2 (run 11), so we correct the planned
+tile size to about 26,400 cells.
 
 The top's flops:
 
@@ -595,8 +596,9 @@ total                                                         about 6,200
 ============================================================= ======
 
 The plan put the top's logic at about 16,000 cells, the 1,024-bit crossbar being the largest part. Synthesis gives
-18,173 cells and placement 19,332 (run 05b). The whole engine is therefore about 8 x 22,441 + 19,332 = 199,000
-cells, not the planned 240,000.
+18,173 cells and placement 19,332 (run 05b), and the routed top, with its clock tree and about 1,600 hold buffers,
+has 25,416 (run 12). The whole engine is therefore about 8 x 26,392 + 25,416 = 236,600 cells, close to the
+planned 240,000.
 
 Sizing parameter SAT
 --------------------
@@ -617,3 +619,11 @@ threshold field (chain and APB)     10        10
 =================================== ========= =========
 
 The threshold field stays 10 bits wide at every SAT, and the APB block refuses any value above SAT^2.
+
+RTL freeze
+----------
+
+The RTL is frozen at the state of commit 9fdc5e3. Both levels have been through layout and the full sign-off
+command from that RTL (the tile in runs 06b and 11, the top in runs 10 and 12), and the faults those runs found
+were all in the flow. Any later RTL change needs a reason from a report, a review finding or a failing test,
+and is named in the commit that makes it.

@@ -19,6 +19,11 @@ run  level      commit      stage reached    WNS ps     TNS ps      hold ps    o
 07   olr_top    9fdc5e3     bench, mutants   --         --          --         --        --     --         07-top-bench-mutants
 08   olr_top    9fdc5e3     clock tree       +23.0      0           +3.4       --        --     --         08-top-clock-tree
 09   olr_top    52f50d0     global route     -9.9       --          -1.0       0         --     --         09-top-global-route
+10   olr_top    ea6cefb     GDS, sign-off    +88.1      0           +3.6       0         0      4,398      10-top-route-signoff
+11   olr_tile   24c32be     GDS, sign-off    +77.4      0           +6.7       0         0      3,162      11-tile-clock-balance
+12   olr_top    6ae7ac8     GDS, sign-off    +111.1     0           +1.2       0         0      4,446      12-top-route-signoff
+13   olr_top    --          clock tree       +17.3      0           +3.6       --        --     --         12-top-route-signoff
 ===  =========  ==========  ===============  =========  ==========  =========  ========  =====  =========  ===============
 
-Area is the standard-cell area without taps and fill (the tile's row 01 is before scan insertion).
+Area is the standard-cell area without taps and fill (the tile's row 01 is before scan insertion). Run 13 ran
+the tree stage of a calibrated script that is not committed; it was stopped in detailed routing.

@@ -51,6 +51,59 @@ proc electrical_violators {} {
     return [regexp -all {VIOLATED} $text]
 }
 
+# CLOCK CHECKS
+# Sign-off holds every register on a port path within 50 ps of their mean clock arrival, and every clock pin
+# under 60 ps of slew at TT. Run 11 missed both on small leaves of the east cluster: 17 output registers
+# arrived 80 ps early, behind a delay cell that the slew rule had sized up, and nine reset registers spread
+# along the strip saw 69 ps of slew. Here the arrivals are read at SS, and 55 ps of slew at SS stands in for
+# 60 ps at TT.
+proc clock_pins {pins} {
+    return [lmap pin $pins {expr {[regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]] ? $pin : [continue]}}]
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# The link inputs and the list outputs are core_clk's data ports.
+proc port_register_pins {} {
+    set core [dict create]
+    foreach cell [all_registers -clock core_clk -edge_triggered] {
+        dict set core [get_full_name $cell] 1
+    }
+    set registers [concat [get_fanout -from [get_ports in_*] -flat -only_cells -endpoints_only] \
+        [get_fanin -to [get_ports out_*] -flat -only_cells -startpoints_only]]
+    set pins {}
+    foreach cell $registers {
+        set name [get_full_name $cell]
+        if {[dict exists $core $name]} {
+            lappend pins [get_pins $name/CLK]
+        }
+    }
+    return [clock_pins [lsort -unique $pins]]
+}
+
+proc early_port_registers {} {
+    set pins [port_register_pins]
+    set mean [mean_arrival $pins]
+    set early [lmap pin $pins {expr {[get_property $pin arrival_max_rise] < $mean - 40.0 ? $pin : [continue]}}]
+    return [list $mean $early]
+}
+
+proc slow_clock_pins {} {
+    set pins [clock_pins [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_clock == 1"]]
+    return [lmap pin $pins {expr {[get_property $pin slew_max] > 55.0 ? $pin : [continue]}}]
+}
+
+lassign [early_port_registers] port_mean early_pins
+set slow_pins [slow_clock_pins]
+puts [format "Port registers: mean clock arrival %.1f ps at SS, %d more than 40 ps early" $port_mean [llength $early_pins]]
+puts "Clock pins over 55 ps of slew at SS: [llength $slow_pins]"
+
 set misses 0
 foreach mode {func shift} {
     read_constraints constraints/olr_top.$mode.sdc
@@ -61,7 +114,7 @@ foreach mode {func shift} {
 read_constraints constraints/olr_top.func.sdc
 set electrical [electrical_violators]
 puts "Slew, capacitance and fanout violators: $electrical"
-if {$misses == 0 && $electrical == 0} {
+if {$misses == 0 && $electrical == 0 && [llength $early_pins] == 0 && [llength $slow_pins] == 0} {
     puts "No setup, hold or electrical miss on the extracted routing: the routed database goes on unchanged."
     file copy -force $build/6_route.odb $build/6_eco.odb
     exit 0
@@ -81,6 +134,52 @@ proc cell_states {block} {
 remove_fillers
 set before [cell_states $block]
 global_route -start_incremental
+
+# CLOCK REPAIR
+# Early port registers get delay cells between their leaf and their clock pins, one at a time until their mean
+# is within 20 ps of all port registers' mean. Slow clock pins get a buffer of their own at their centre.
+proc driver_of {pin} {
+    return [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+}
+
+proc centre {pins} {
+    set total_x 0.0
+    set total_y 0.0
+    foreach pin $pins {
+        set xy [[sta::sta_to_db_pin $pin] getAvgXY]
+        set total_x [expr {$total_x + [ord::dbu_to_microns [lindex $xy 1]]}]
+        set total_y [expr {$total_y + [ord::dbu_to_microns [lindex $xy 2]]}]
+    }
+    return [list [expr {$total_x / [llength $pins]}] [expr {$total_y / [llength $pins]}]]
+}
+
+set clock_index 0
+set leaves [dict create]
+foreach pin $early_pins {
+    dict lappend leaves [get_full_name [driver_of $pin]] $pin
+}
+dict for {leaf pins} $leaves {
+    set loads $pins
+    for {set stage 0} {$stage < 6 && [mean_arrival $pins] < $port_mean - 20.0} {incr stage} {
+        insert_buffer -load_pins $loads -buffer_cell HB4xp67_ASAP7_75t_L -buffer_name eco_clock_delay_$clock_index \
+            -net_name eco_clock_delay_${clock_index}_net -location [centre $loads]
+        set loads [get_pins [get_full_name [driver_of [lindex $loads 0]]]/A]
+        incr clock_index
+    }
+    puts [format "Leaf %s: %d port registers now at %.1f ps after %d delay cells" $leaf [llength $pins] \
+        [mean_arrival $pins] $stage]
+}
+
+set leaves [dict create]
+foreach pin [slow_clock_pins] {
+    dict lappend leaves [get_full_name [driver_of $pin]] $pin
+}
+dict for {leaf pins} $leaves {
+    insert_buffer -load_pins $pins -buffer_cell BUFx8_ASAP7_75t_L -buffer_name eco_clock_buffer_$clock_index \
+        -net_name eco_clock_buffer_${clock_index}_net -location [centre $pins]
+    incr clock_index
+    puts [format "Leaf %s: %d clock pins moved to a buffer of their own" $leaf [llength $pins]]
+}
 
 # REPAIR
 # Slew and capacitance first, then hold at FF in both modes, then setup at SS, each timing repair with a margin
