@@ -13,16 +13,16 @@ buffers, which cost run 09 16 ps. Detailed routing on 8 threads converged in 57 
     [INFO DRT-0199]   Number of violations = 0.
     Routed, extracted:  func setup SS 88.1, hold FF 3.6  shift setup SS 692.1, hold FF 8.9
 
-==============================  ===========  ===========
-figure (extracted)              run 09 (GRT) run 10
-==============================  ===========  ===========
-setup, func, SS                 -9.9 ps      +88.1 ps
-hold, func, FF                  -1.0 ps      +3.6 ps
-hold, shift, FF                 --           +8.9 ps
-routing violations              --           0
-standard cells                  --           24,945
-SLVT share                      --           0.5%
-==============================  ===========  ===========
+==============================  ============  ===========
+figure (extracted)              run 09 (GRT)  run 10
+==============================  ============  ===========
+setup, func, SS                 -9.9 ps       +88.1 ps
+hold, func, FF                  -1.0 ps       +3.6 ps
+hold, shift, FF                 --            +8.9 ps
+routing violations              --            0
+standard cells                  --            24,945
+SLVT share                      --            0.5%
+==============================  ============  ===========
 
 The worst setup path at SS runs from ``u_read_seq.running_reg`` to ``u_feeder_mu.count[1][3]_reg``; the worst
 hold path at FF from ``u_compact.g_entry[0].g_slot[3].stored[16]_reg`` to ``u_compact.inverted_list[2][32]_reg``.

@@ -48,3 +48,25 @@ The calibrated tree stage of run 13 differs from the committed one in the wire e
 with the same drift added to the tile pins' targets and to the facing registers' targets. Its tree stage gave
 setup +17.3 ps at SS and hold +3.6 ps at FF, with the facing registers at 401.4 ps against 403.0 ps
 (assembler) and 414.7 ps against 419.3 ps (compaction).
+
+ECO attempts on run 12
+----------------------
+
+The ECO stage was given a clock repair for the two clock misses: delay cells between the east leaves and the
+17 early output registers (their means moved to 417 and 449 ps at SS in the ECO's own estimate, against
+the port registers' mean of 408 ps), and a BUFx8 of their own for the clock pins over 55 ps of slew at SS::
+
+    Port registers: mean clock arrival 408.1 ps at SS, 17 more than 40 ps early
+    Leaf clkbuf_2_1_0_clock_east_flops_net: 4 port registers now at 449.2 ps after 2 delay cells
+    Leaf clkbuf_2_3_0_clock_east_flops_net: 13 port registers now at 416.7 ps after 1 delay cells
+
+Both reroutes stopped in the router's third pass on a pin of a flop that no change had touched, in the west
+cluster, 450 um from every change::
+
+    [ERROR DRT-1231] Pin u_feeder_mu.g_entry\[0\].stored\[27\]_reg/D does not have access point
+
+The first attempt also repaired hold to 3 ps (16 hold buffers, 200 nets to reroute); the second repaired only
+misses and rerouted the nets of every cell within 2 um of a change (102 cells, 1,800 nets); each took about
+35 minutes to the stop. The clock repair is therefore off unless ECO_CLOCK_REPAIR=1, and by default the ECO
+stage passes run 12's routed database on unchanged, as it did in run 12. The next attempt should also destroy
+the wires of that flop's nets before the reroute. No routed database with the clock repair exists.

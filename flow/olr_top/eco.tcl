@@ -104,6 +104,14 @@ set slow_pins [slow_clock_pins]
 puts [format "Port registers: mean clock arrival %.1f ps at SS, %d more than 40 ps early" $port_mean [llength $early_pins]]
 puts "Clock pins over 55 ps of slew at SS: [llength $slow_pins]"
 
+# The clock repair runs only with ECO_CLOCK_REPAIR=1. On run 12 both attempts stopped in the reroute on a pin
+# of an untouched flop in the west cluster (DRT-1231), so by default the clock misses are reported and left.
+set clock_repair [expr {[info exists ::env(ECO_CLOCK_REPAIR)] && $::env(ECO_CLOCK_REPAIR) eq "1"}]
+if {!$clock_repair} {
+    set early_pins {}
+    set slow_pins {}
+}
+
 set misses 0
 foreach mode {func shift} {
     read_constraints constraints/olr_top.$mode.sdc
@@ -171,7 +179,7 @@ dict for {leaf pins} $leaves {
 }
 
 set leaves [dict create]
-foreach pin [slow_clock_pins] {
+foreach pin [expr {$clock_repair ? [slow_clock_pins] : {}}] {
     dict lappend leaves [get_full_name [driver_of $pin]] $pin
 }
 dict for {leaf pins} $leaves {
@@ -182,27 +190,45 @@ dict for {leaf pins} $leaves {
 }
 
 # REPAIR
-# Slew and capacitance first, then hold at FF in both modes, then setup at SS, each timing repair with a margin
-# of 3 ps for the reroute.
+# Slew and capacitance first, then hold at FF in both modes and setup at SS, each only where it misses, with a
+# margin of 2 ps for the reroute. Repairing every endpoint within 3 ps put 200 nets into the reroute of run 12,
+# and the router then stopped on a pin of an untouched neighbour (DRT-1231).
 if {$electrical > 0} {
     repair_design
 }
 foreach mode {func shift} {
     read_constraints constraints/olr_top.$mode.sdc
-    if {[worst FF min] < 3} {
-        repair_timing -hold -hold_margin 3
+    if {[worst FF min] < 0} {
+        repair_timing -hold -hold_margin 2
     }
 }
 read_constraints constraints/olr_top.func.sdc
-if {[worst SS max] < 3} {
-    repair_timing -setup -setup_margin 3 -sequence sizeup,swap,vt_swap
+if {[worst SS max] < 0} {
+    repair_timing -setup -setup_margin 2 -sequence sizeup,swap,vt_swap
 }
 detailed_placement
 
-set changed_nets [dict create]
+# Nets of every added, resized or moved cell are rerouted, and so are the nets of cells within 2 um of one,
+# whose pin access the new neighbour can change.
+set changed {}
 dict for {name state} [cell_states $block] {
     if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-    foreach iterm [[$block findInst $name] getITerms] {
+    lappend changed [[$block findInst $name] getBBox]
+}
+set margin [ord::microns_to_dbu 2.0]
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set near 0
+    foreach other $changed {
+        if {[$box xMax] + $margin >= [$other xMin] && [$box xMin] - $margin <= [$other xMax] &&
+            [$box yMax] + $margin >= [$other yMin] && [$box yMin] - $margin <= [$other yMax]} {
+            set near 1
+            break
+        }
+    }
+    if {!$near || [[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
             dict set changed_nets [$net getName] $net
@@ -215,7 +241,7 @@ dict for {name net} $changed_nets {
         odb::dbWire_destroy $wire
     }
 }
-puts "ECO: [dict size $changed_nets] nets to reroute"
+puts "ECO: [llength $changed] cells changed, [dict size $changed_nets] nets to reroute"
 global_route -end_incremental
 
 # FILL AND ROUTE
