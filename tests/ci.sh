@@ -33,6 +33,9 @@ step() {
 # MODEL
 step model_unit python3 tests/test_model.py
 
+# BUMP FEED POINTS OF THE TOP'S SIGN-OFF CONFIGURATION
+step bumps_unit python3 tests/bumps/test_bumps.py
+
 # FUNCTION, BOTH LEVELS, WHILE THE TILE IS PLACED
 signoff run signoff/olr_tile.toml --only lock,design,bench,coverage,mutants --out build/ci/tile_function \
   > "$out/tile_function.log" 2>&1 &

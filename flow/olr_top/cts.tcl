@@ -20,6 +20,14 @@ foreach corner {SS FF} {
 read_db $build/4_place.odb
 read_constraints constraints/olr_top.func.sdc
 set_platform_rc
+
+# CLOCK WIRE ESTIMATE
+# The top's long spine and cluster nets are routed on the upper clock layers with double spacing. On run 10 an
+# estimate with M7's resistance and capacitance came within 5 ps of the extracted arrival of every group of top
+# flops, where M5's ran 23 to 43 ps late. The tile branch in the strip is the exception: under M7 it reads
+# 19.8 ps earlier than extracted, so the balancing adds that to the tile pins.
+set_wire_rc -clock -layer M7
+set tile_branch_drift 19.8
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -96,19 +104,28 @@ proc location {iterm} {
 # Sizes a cell for the least distance between the mean arrival of the given pins and the target, and returns
 # that arrival. A trial reads the timing without new parasitics, which runs about 12 ps early on the changed
 # pins, so the caller estimates parasitics afterwards and may choose again with that error as the offset. A
-# size that gives the pins a clock slew over 55 ps at SS is passed over, because run 10 slowed a leaf of ten
-# compaction flops with a BUFx2 and broke the 60 ps clock slew limit at TT. Where every size does, the one with
-# the least slew is kept.
+# size that gives a clock pin it drives (a register's, a clock gate's or an SRAM's) a slew over 55 ps at SS is
+# passed over, because run 10 slowed a leaf of ten compaction flops with a BUFx2 and broke the 60 ps clock slew
+# limit at TT; the inputs of further clock buffers are held to 100 ps. Where every size fails, the one with the
+# least slew is kept. The slew is read at the cell's own loads, not at the group's flops: run 12 judged a delay
+# cell by the flops two buffers down, where a slow leaf set the slew whatever the delay cell's size, so the
+# fastest size was kept and the east group lost 80 ps of its delay.
 proc choose_size {cell pins target masters offset} {
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] \
+        -filter "direction == input"]
     set best {}
     set sharpest {}
     foreach master $masters {
         replace_cell $cell $master
-        set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
-        if {$sharpest eq {} || $slew < [lindex $sharpest 1]} {
-            set sharpest [list $master $slew [arrival $pins]]
+        set excess -1.0e9
+        foreach pin $loads {
+            set limit [expr {[regexp {^(BUF|HB)} [get_property [get_cells -of_objects $pin] ref_name]] ? 100.0 : 55.0}]
+            set excess [expr {max($excess, [get_property $pin slew_max] - $limit)}]
         }
-        if {$slew > 55.0} continue
+        if {$sharpest eq {} || $excess < [lindex $sharpest 1]} {
+            set sharpest [list $master $excess [arrival $pins]]
+        }
+        if {$excess > 0.0} continue
         set error [expr {abs([arrival $pins] + $offset - $target)}]
         if {$best eq {} || $error < [lindex $best 1]} {
             set best [list $master $error [arrival $pins]]
@@ -147,7 +164,10 @@ set buffer_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_AS
 
 # Puts delay cells in front of a cell's clock input, one at a time, until the given sinks reach the target, and
 # sizes the last one for the remainder. Returns the number of cells. The kit's hold buffer HB4 gives about
-# three times the delay of a BUFx4 for the same area.
+# three times the delay of a BUFx4 for the same area. Every cell goes in as an HB4, the slowest size, so the
+# chain first passes the target and the last cell is then made faster, down to a BUFx12's 12 ps or so; a chain
+# within 6 ps of the target gets no further cell. A chain stopped short of the target, as in a trial of the tree
+# stage before run 14 (up to 24 ps short), could not be made slower by sizing.
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
     BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
@@ -160,13 +180,10 @@ proc delay_to_target {cell sinks target name} {
     set x [ord::dbu_to_microns $x]
     set y [ord::dbu_to_microns $y]
     set stage 0
-    set step 40.0
-    while {[arrival $sinks] < $target - 0.6 * $step} {
-        set before [arrival $sinks]
+    while {[arrival $sinks] < $target - 6.0} {
         insert_buffer -load_pins $input -buffer_cell HB4xp67_ASAP7_75t_L -buffer_name ${name}_$stage \
             -net_name ${name}_${stage}_net -location [list [expr {$x - 0.6 * ($stage + 1)}] $y]
         estimate_parasitics -placement
-        set step [expr {[arrival $sinks] - $before}]
         set input [get_pins [get_full_name [driver_of $input]]/A]
         incr stage
         if {$stage > 20} {
@@ -307,6 +324,52 @@ clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}]] -root
     -sink_clustering_enable -no_insertion_delay
 estimate_parasitics -placement
 
+# LEAF SLEW
+# A leaf buffer drives the flops' clock pins over wires that the tree builder does not bound. In run 12 one BUFx12
+# leaf of the east cluster sat 20 um from its 17 flops: 57.7 ps of clock slew at SS in this stage's estimate,
+# 73.2 ps once routed, and 69.3 ps at TT against the 60 ps limit. So each leaf over 40 ps at SS moves to the
+# middle of its flops and, if still over, takes the next larger size. The balancing below then sees its delay.
+proc sink_slew {cell} {
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] \
+        -filter "direction == input"]
+    return [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]]
+}
+
+set leaf_sizes {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set leaves [lsort -unique [lmap pin [clock_pins core_clk] {get_full_name [driver_of $pin]}]]
+set leaf_fixes 0
+foreach leaf $leaves {
+    set cell [get_cells $leaf]
+    if {![string match BUF* [get_property $cell ref_name]] || [sink_slew $cell] <= 40.0} continue
+    set before [sink_slew $cell]
+    set inst [sta::sta_to_db_inst $cell]
+    set loads [[[$inst findITerm Y] getNet] getITerms]
+    set total_x 0.0
+    set total_y 0.0
+    set count 0
+    foreach iterm $loads {
+        if {[$iterm isOutputSignal]} continue
+        lassign [location $iterm] x y
+        set total_x [expr {$total_x + $x}]
+        set total_y [expr {$total_y + $y}]
+        incr count
+    }
+    $inst setLocation [ord::microns_to_dbu [expr {$total_x / $count}]] [ord::microns_to_dbu [expr {$total_y / $count}]]
+    estimate_parasitics -placement
+    foreach master $leaf_sizes {
+        if {[sink_slew $cell] <= 40.0} break
+        if {[lsearch -exact $leaf_sizes [get_property $cell ref_name]] >= [lsearch -exact $leaf_sizes $master]} continue
+        replace_cell $cell $master
+        estimate_parasitics -placement
+    }
+    puts [format "Leaf %s: %.1f ps of clock slew at SS, now %.1f ps as %s at the middle of its %d flops" $leaf $before \
+        [sink_slew $cell] [get_property $cell ref_name] $count]
+    incr leaf_fixes
+}
+puts "Leaf slew: $leaf_fixes of [llength $leaves] leaves moved or sized"
+detailed_placement
+estimate_parasitics -placement
+
 # TILE BRANCH
 # A binary tree of buffers in the strip feeds the eight tile pins from the root: one buffer at the middle of the
 # row, one at the middle of each half and one between each pair of tiles. Every pin then sees the same buffers
@@ -373,7 +436,7 @@ foreach pin $register_pins {
 
 set port_mean [dict get $tile_insertion port_mean]
 set tile_pins [get_pins -of_objects [get_cells [lmap inst $tiles {$inst getName}]] -filter "name == core_clk"]
-set target [expr {[arrival $tile_pins] + $port_mean}]
+set target [expr {[arrival $tile_pins] + $tile_branch_drift + $port_mean}]
 set latest {}
 set order {}
 dict for {root pins} $groups {
@@ -388,8 +451,9 @@ foreach group [lsort -real -index 1 $order] {
     puts [format "Group %-60s %5d flops at %.1f ps" $root $count $time]
 }
 puts [format "Tile pins at %.1f ps, port flops at %.1f ps, %d groups, target %.1f ps (%s)" [arrival $tile_pins] \
-    [expr {[arrival $tile_pins] + $port_mean}] [dict size $groups] $target $latest]
-set delay_buffers [delay_to_target [get_cells tile_clock_root] $tile_pins [expr {$target - $port_mean}] tile_clock_delay]
+    [expr {[arrival $tile_pins] + $tile_branch_drift + $port_mean}] [dict size $groups] $target $latest]
+set delay_buffers [delay_to_target [get_cells tile_clock_root] $tile_pins \
+    [expr {$target - $port_mean - $tile_branch_drift}] tile_clock_delay]
 
 # Gates sit below the free flops of a tap, so the free groups go first.
 set index 0
@@ -428,9 +492,9 @@ set first_pin [get_pins [[lindex $tiles 0] getName]/core_clk]
 set last_pin [get_pins [[lindex $tiles end] getName]/core_clk]
 set facing [list \
     [register_group {u_assembler.g_slot* u_assembler.casc_* u_cfg_ctrl.cfg_data_reg u_cfg_ctrl.cfg_shift_reg}] \
-    [expr {[arrival $first_pin] + [dict get $tile_insertion e0_mean]}] \
+    [expr {[arrival $first_pin] + $tile_branch_drift + [dict get $tile_insertion e0_mean]}] \
     [register_group {u_compact.word*}] \
-    [expr {[arrival $last_pin] + [dict get $tile_insertion e3_mean]}]]
+    [expr {[arrival $last_pin] + $tile_branch_drift + [dict get $tile_insertion e3_mean]}]]
 set gate_cells {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set facing_index 0
 foreach {pins group_target} $facing {

@@ -78,8 +78,10 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v $(TOP_FLOW)/floorplan.tcl $
 	|| (tail -20 $(TOP_BUILD)/floorplan.log; exit 1)
 	grep -E "^Outline|^Design area" $(TOP_BUILD)/floorplan.log
 
-$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/pdn.tcl
+# The sign-off configuration's bump feed points sit on the M9 straps, so the grid stage checks that they match.
+$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/bumps.py
 	$(TOP_OPENROAD) $(TOP_FLOW)/pdn.tcl > $(TOP_BUILD)/pdn.log 2>&1 || (tail -20 $(TOP_BUILD)/pdn.log; exit 1)
+	python3 $(TOP_FLOW)/bumps.py $(TOP_BUILD)/reports/m9_straps.csv signoff/olr_top.toml --check
 
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/picture.tcl $(TOP_SDC)
 	QT_QPA_PLATFORM=offscreen TILE_VIEWS=$(TILE_VIEWS) $(TOP_OPENROAD) $(TOP_FLOW)/place.tcl > $(TOP_BUILD)/place.log 2>&1 \
