@@ -128,6 +128,69 @@ if {$misses == 0 && $electrical == 0 && [llength $early_pins] == 0 && [llength $
     exit 0
 }
 
+# HOLD BY THRESHOLD VOLTAGE
+# Where hold is the only miss, the data cells of each failing path, the launching register among them, move
+# from LVT to RVT. The kit draws both flavours of a cell alike, so no wire moves and nothing is rerouted. Run
+# 14's ECO first repaired a 9 ps hold miss with 16 buffers, and the reroute of their 129 nets stopped on a pin
+# that had lost its access point (DRT-1231), as both of run 12's attempts had. Paths within 2 ps are taken too,
+# and setup is read again at SS afterwards.
+proc hold_path_cells {mode margin} {
+    read_constraints constraints/olr_top.$mode.sdc
+    set cells {}
+    foreach path_end [find_timing_paths -path_delay min -corner FF -slack_max $margin -group_path_count 10000 \
+            -endpoint_path_count 1] {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set cell [get_cells -of_objects $pin]
+            if {[regexp {_ASAP7_75t_L$} [get_property $cell ref_name]]} {
+                lappend cells [get_full_name $cell]
+            }
+        }
+    }
+    return [lsort -unique $cells]
+}
+
+set setup_misses 0
+foreach mode {func shift} {
+    read_constraints constraints/olr_top.$mode.sdc
+    if {[worst SS max] < 0} {
+        incr setup_misses
+    }
+}
+if {$misses > 0 && $setup_misses == 0 && $electrical == 0 && [llength $early_pins] == 0 && [llength $slow_pins] == 0} {
+    set swapped {}
+    for {set round 0} {$round < 4} {incr round} {
+        set cells [lsort -unique [concat [hold_path_cells func 2.0] [hold_path_cells shift 2.0]]]
+        if {[llength $cells] == 0} break
+        foreach name $cells {
+            set cell [get_cells $name]
+            replace_cell $cell [regsub {_L$} [get_property $cell ref_name] _R]
+            lappend swapped $name
+        }
+        slack_summary [format "Hold by threshold voltage, round %d, %d cells to RVT:" $round [llength $cells]]
+    }
+    set left 0
+    foreach mode {func shift} {
+        read_constraints constraints/olr_top.$mode.sdc
+        if {[worst SS max] < 0 || [worst FF min] < 0} {
+            incr left
+        }
+    }
+    read_constraints constraints/olr_top.func.sdc
+    if {$left == 0} {
+        check_top_supplies $block
+        write_db $build/6_eco.odb
+        puts "ECO: [llength $swapped] cells moved to RVT, no net rerouted"
+        exit 0
+    }
+    puts "ECO: [llength $swapped] cells moved to RVT leave $left modes with a miss; they go back, and the repair below runs"
+    foreach name $swapped {
+        set cell [get_cells $name]
+        replace_cell $cell [regsub {_R$} [get_property $cell ref_name] _L]
+    }
+}
+
 # CHANGED CELLS
 # Each cell's master and place are noted, so that the nets of every cell that the repair adds, resizes or
 # moves can be rerouted and all other wires stay.
