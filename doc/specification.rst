@@ -596,9 +596,9 @@ total                                                         about 6,200
 ============================================================= ======
 
 The plan put the top's logic at about 16,000 cells, the 1,024-bit crossbar being the largest part. Synthesis gives
-18,173 cells and placement 19,332 (run 05b), and the routed top, with its clock tree and about 1,600 hold buffers,
-has 25,416 (run 12). The whole engine is therefore about 8 x 26,392 + 25,416 = 236,600 cells, close to the
-planned 240,000.
+18,173 cells and placement 19,332 (run 05b), and the routed top, with its clock tree, its delay cells and the
+tree stage's hold buffers, has 26,895 (run 14). The whole engine is therefore about 8 x 26,392 + 26,895 =
+238,000 cells, close to the planned 240,000.
 
 Sizing parameter SAT
 --------------------

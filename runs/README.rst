@@ -23,7 +23,11 @@ run  level      commit      stage reached    WNS ps     TNS ps      hold ps    o
 11   olr_tile   24c32be     GDS, sign-off    +77.4      0           +6.7       0         0      3,162      11-tile-clock-balance
 12   olr_top    6ae7ac8     GDS, sign-off    +111.1     0           +1.2       0         0      4,446      12-top-route-signoff
 13   olr_top    --          clock tree       +17.3      0           +3.6       --        --     --         12-top-route-signoff
+14   olr_top    50ee954     GDS, sign-off    +92.4      0           +2.1       0         0      4,549      14-top-grid-clock-fixes
+15   both       314cffc     top routing      --         --          --         --        --     --         15-make-signoff-clean-clone
 ===  =========  ==========  ===============  =========  ==========  =========  ========  =====  =========  ===============
 
 Area is the standard-cell area without taps and fill (the tile's row 01 is before scan insertion). Run 13 ran
-the tree stage of a calibrated script that is not committed; it was stopped in detailed routing.
+the tree stage of a calibrated script that is not committed; it was stopped in detailed routing. Run 14 ran
+the flow of commit 314cffc to routing and the ECO stage of commit 50ee954 on that routing. Run 15 is ``make
+signoff`` on a clean clone, stopped in the top's detailed routing.

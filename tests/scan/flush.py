@@ -1,5 +1,6 @@
 import argparse
 import glob
+import re
 import os
 import random
 import subprocess
@@ -176,7 +177,17 @@ def cell_models(design, work):
     with open(physical_models, "w") as stream:
         for cell in empty:
             stream.write(f"module {cell};\nendmodule\n")
-    return [liberty_models, physical_models] + hand_models
+
+    # The hand models are written for LVT; the RVT and SLVT flavours of a cell have the same function, and the
+    # top's ECO stage moves flops to RVT for hold.
+    flavour_models = os.path.join(work, "cells_flavours.v")
+    with open(flavour_models, "w") as stream:
+        for path in hand_models:
+            text = open(path).read()
+            for name in re.findall(r"^\s*module\s+(\w+_ASAP7_75t)_L\b", text, re.M):
+                for flavour in ("R", "SL"):
+                    stream.write(re.sub(rf"\b{name}_L\b", f"{name}_{flavour}", text))
+    return [liberty_models, physical_models, flavour_models] + hand_models
 
 
 def run(command, log, timeout=1200):
