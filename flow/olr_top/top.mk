@@ -144,7 +144,7 @@ TOP_CLOCK_LIMITS := MAX_PIN_INSERTION_PS MAX_PIN_SPREAD_PS MAX_INSERTION_PS MAX_
 	MAX_SRAM_OFFSET_PS MAX_VIEW_DIFFERENCE_PS
 TILE_INSERTION_DIR ?= $(TOP_BUILD)/reports
 
-olr_top-clock: $(TOP_CLOCK_DB)
+olr_top-clock: $(TOP_CLOCK_DB) $(foreach corner,ss tt ff,$(TILE_INSERTION_DIR)/tile_insertion_$(corner).txt)
 	mkdir -p $(TOP_BUILD)/reports
 	status=0; \
 	for corner in SS TT FF; do \
