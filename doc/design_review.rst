@@ -7,8 +7,8 @@ second reading of the fixed plan found four more cases, which were fixed as well
 specification we recomputed the budgets and found three more.
 
 Each row names the test or run that now covers its fix. Bench runs are named by their plusarg (``+test=NAME``).
-Every top bench run passed in the sign-off of run 14 and every tile bench run in the sign-off of run 11, and run
-records 03, 04 and 07 tell how the runs came about. Where nothing covers a fix, the row says so.
+Every top bench run and every tile bench run in the sign-off's run lists passed in the sign-offs of run 18
+(``make signoff`` on a clean clone), and run records 03, 04 and 07 tell how the runs came about. Where nothing covers a fix, the row says so.
 
 Plan review
 -----------
@@ -54,7 +54,7 @@ Plan review
        stage's data.
      - every top bench run (out_valid exactly 25 cycles apart, never unknown), the four-state simulation
        (``tests/fourstate/run.sh``, passes in CI), and the gate-level runs from random and all-ones initial states
-       in the sign-off of run 14
+       in the sign-off of run 18
    * - 5
      - An APB reset after 60 of the 120 shift cycles zeroed the remaining step bits, and the core then applied a
        mixed step set.
@@ -85,9 +85,9 @@ Plan review
      - E0 is clocked 10 to 20 ps before E3 by design, which brings the need to about 37 ps. The E0 to E3 path
        is repaired inside the tile.
      - tile clock report (``flow/olr_tile/clock_report.tcl``), E0 ahead of E3 by 17.3 ps at SS and 11.9 ps at FF
-       (run 11). Tile sign-off hold +6.7 ps at FF within its port budgets (run 11). Flat timing at FF
-       (``tests/flat/run.sh``) finds no tile-to-tile hold miss, worst +88.9 ps (run 14). The same check fails on
-       two tile-to-top pins and on the model comparison, which stays open.
+       (run 18). Tile sign-off hold +6.7 ps at FF within its port budgets (run 18). Flat timing
+       (``tests/flat/run.sh``) finds no boundary miss in func and shift at SS and FF: worst tile-to-tile hold
+       +86.4 ps and worst tile-to-top hold +5.7 ps at FF, and the tile models within 21.3 ps of flat (run 18).
    * - 9
      - The 850 ps stage budget left out 80 ps of tile skew and about 25 ps of clock OCV. A netlist closed to
        850 ps could miss by about 115 ps after the tree was built.
@@ -95,16 +95,16 @@ Plan review
      - Stage budget 735 ps, and 105 ps of extra setup uncertainty in synthesis and placement until the tree is
        built.
      - placed tile at SS with the extra uncertainty, +19.3 ps (run 02). After the tree the top's tree stage gives
-       +23.0 ps (run 08), and the routed, extracted levels give +77.4 ps in the tile (run 11) and +92.4 ps at the
-       top (run 14).
+       +23.0 ps (run 08), and the routed, extracted levels give +77.4 ps in the tile and +105.4 ps at the
+       top (run 18).
    * - 10
      - SRAM clock pins hooked onto the tree after CTS add 25 fF each to a leaf and delay its flops by about
        30 ps, the assembler flops that face tile 0 among them.
      - medium
      - The SRAM clock pins are ordinary balanced sinks of the register tree.
-     - top clock report (``flow/olr_top/clock_report.tcl``), SRAM clock pins within 11.2 ps of their feeder flops
-       at SS (run 14). The assembler registers that face tile 0's E0 are up to 27.3 ps away at SS against the
-       plan's 15 ps (run 14), an open item of the top clock plan.
+     - top clock report (``flow/olr_top/clock_report.tcl``), SRAM clock pins within 9.0 ps of their feeder flops
+       at SS and 10.9 ps at FF (run 18). The assembler registers that face tile 0's E0 are within 9.1 ps at SS and
+       8.5 ps at FF of that tile's E0 mean, against the plan's 15 ps (run 18).
 
 Second reading
 --------------
@@ -172,14 +172,16 @@ Found while writing the specification
      - medium
      - The link input registers and the list output register are balanced within 30 ps of their mean, at the
        level of the tiles' port flops.
-     - sign-off clocks check, port registers at most 25.6 ps from their mean at SS (run 14)
+     - sign-off clocks check, port registers at most 36.4 ps from their mean at SS (run 18): inside the
+       sign-off's 50 ps, but over the 30 ps that this fix aimed at. The farthest is a compaction entry select
+       register clocked 36.4 ps late (``u_compact.g_class[3].g_record[5].entry_select_reg``).
    * - W2
      - The kit's behavioural SRAM model ORs a write into the old word. Slot 0 written by crossing 0 and again by
        crossing 32 returns the OR of both records, so every list is wrong from the 33rd crossing of a run on.
      - high (simulation only)
      - Every simulation uses a model that replaces the word. The sign-off gate simulation corrects the kit's model
        itself.
-     - top bench run test=workload, 270 crossings, in RTL and gate-level simulation in the sign-off of run 14
+     - top bench run test=workload, 270 crossings, in RTL and gate-level simulation in the sign-off of run 18
    * - W3
      - A core reset shorter than two apb_clk periods could pass unseen by the APB block. CORE_RESET_SEEN stayed
        clear, and a command request still high after the reset was taken again.
@@ -203,16 +205,15 @@ Checks that found no fault
    * - tile pins against tracks
      - 590 pins per edge against 2,208 M4 and 1,656 M6 tracks over 106 um, and 72 pins per band against 276 M4
        and 207 M6 tracks. Every pin has more than six tracks.
-     - tile routed with no overflow and no violation (run 11)
+     - tile routed with no overflow and no violation (run 18)
    * - stage budget
      - 1,000 - 30 - 80 - 25 - 30 (setup) = 835 ps, which is 795 ps at 5% derate, less about 60 ps of
        clock-to-output gives about 735 ps.
-     - setup after the tree +77.4 ps in the tile (run 11) and +92.4 ps at the top (run 14)
+     - routed, extracted setup +77.4 ps in the tile and +105.4 ps at the top (run 18)
    * - latency table
      - Tile 0's pins in cycle 9 and 4 cycles per tile put tile 7's east pins at cycle 41, the compaction input at
        42 and out_valid at 43, within 45. With frame cycle 0 at T0 + 2, out_valid comes at T0 + 45.
-     - 43 cycles in every top bench run and 4 cycles pin to pin in the tile bench, in the sign-offs of runs 14 and
-       11
+     - 43 cycles in every top bench run and 4 cycles pin to pin in the tile bench, in the sign-offs of run 18
    * - offset rule
      - Every record is written in the frame of its earliest write, because the buffer never holds more than nine
        and 17 write cycles serve at most 16 records per frame. So offset 1 is safe at phase 0 and offset 2 at
@@ -227,12 +228,12 @@ Checks that found no fault
      - top bench run test=loads, step sets that differ in every tile, and tile bench run test=control
    * - clock totals
      - 245 + 350 = 595 ps from the root, and 20 + 80 = 100 ps of skew across all tiles.
-     - 438.8 ps to any flop and 47.3 ps across the tiles at SS (run 14)
+     - 426.1 ps to any flop and 38.0 ps across the tiles at SS (run 18)
    * - outlines
      - Tiles and channels take 480 um of the top's 600 um, and 106 + 20 + 4 = 130 um. Two SRAMs of 42 um stack
        in 84 um.
-     - tile 52.92 x 105.84 um (run 02), top die 559.44 x 129.12 um with 7.992 um channels (run 14)
+     - tile 52.92 x 105.84 um, top die 559.44 x 129.12 um with 7.992 um channels (run 18)
    * - top flops
      - About 6,200 flops against the plan's 5,500, because of the ninth buffer entry, the command copies and the
        compaction ranks. The top stays near its planned cell count.
-     - 6,185 flops in the top's clock report and 26,895 routed cells (run 14)
+     - 6,185 flops in the top's clock report and 23,069 routed cells (run 18)

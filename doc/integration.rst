@@ -10,8 +10,13 @@ Hand-off views
 
 ``make views`` gathers both levels' signed-off files into ``build/views`` and lists each one in
 ``build/views/MANIFEST.tsv`` with its level, kind, corner or mode, size and sha256. It builds nothing: the
-flows (``make olr_tile``, ``make olr_top``) and the sign-off runs must have run first. Nothing built is
-committed.
+flows (``make olr_tile``, ``make olr_top``) and the sign-off runs must have run first, and ``make signoff`` runs
+them all. Nothing built is committed. The manifest checks every file that a sign-off recorded against the
+sha256 in that sign-off's report, and refuses a build file written after its level's sign-off. Its run column
+names the checkout that gathered the files; the build folders themselves record no commit.
+
+The views of this release come from run 18, ``make signoff`` on a clean clone of commit 17c5079
+(``runs/18-make-signoff-clean-clone.rst``); ``make views`` on that build wrote 22 files.
 
 ================================ ==========================================================================
 file in build/views              content
@@ -32,10 +37,16 @@ olr_top_final.sdc                functional constraints as written by the finish
 <level>.func.sdc, .shift.sdc     the sign-off's mode constraints, with the ``<level>.sdc`` body they read
 ================================ ==========================================================================
 
-The Liberty views (run 16) time both modes. Their check arcs carry the tile's own OCV as tables over the input
-slew, and each clock-to-output arc has an early copy for hold, so the top applies its uncertainty and derates
-to the delay arcs only. Against flat extracted timing of the whole top (run 17) the model's boundary slacks lie
-within 21.3 ps at SS and 15.6 ps at FF, in func and shift.
+The Liberty views time both modes (the tile flow writes them so since run 16). Their check arcs carry the tile's
+own OCV as tables over the input slew, and each clock-to-output arc has an early copy for hold, so the top
+applies its uncertainty and derates to the delay arcs only.
+
+How far the models lie from flat timing: ``tests/flat/run.sh`` times the whole top flat (eight tile netlists with
+their SPEF inside the top's) and with the views, with the sign-off's uncertainty and 5% OCV, and compares every
+boundary pin's setup and hold slack, 10,596 slacks in all. On run 18 the largest difference is 21.3 ps at SS
+(``u_tile_4/casc_in_update``, hold, model pessimistic) and 15.6 ps at FF, in func and shift, against a limit of
+25 ps. Flat timing has no boundary miss: the worst boundary hold is +5.7 ps at FF (``u_tile_7/casc_out[336]``
+into the compaction register) and the worst boundary setup +295.5 ps at SS.
 
 Using the tile
 --------------
@@ -46,11 +57,31 @@ Using the tile
 - The channels carry only the straight partner wires on M4 and M6 and the power straps. Keep standard cells out
   of them.
 - Drive ``core_clk`` with matched insertion to every copy: the tile pins must agree within 20 ps, because the
-  boundary hold margin of 48 ps is shared between the two neighbours (Filefish-OLR specification, section Tile
-  port budgets). The tile's own insertion from its clock pin to its latest flop is 211.9 ps at SS, 161.9 ps at
-  TT and 133.5 ps at FF, and to its earliest 183.0, 136.4 and 109.0 ps (run 11). The top of run 17 matches its
-  eight pins within 8.9 ps at SS.
-- ``rst_n`` is synchronous. Drive it from a flop under each tile, clocked by the same tree.
+  boundary hold margin is shared between the two neighbours (below). The top of run 18 matches its eight pins
+  within 9.1 ps at SS, 8.7 ps at TT and 8.1 ps at FF.
+- The tile's own insertion, from its clock pin to its flops, on the routed tile with its SPEF, with a 20 ps
+  clock slew at the pin and no derates, as the top's tree stage and clock report take it
+  (``build/olr_top/reports/tile_insertion_*.txt``, run 18, the same as run 11):
+
+  ======  ==========  ==========  =======  ==========  ==========  ==========  ============
+  corner  earliest    latest      spread   mean        E0 mean     E3 mean     port flops
+  ======  ==========  ==========  =======  ==========  ==========  ==========  ============
+  SS      183.0 ps    211.9 ps    28.9 ps  198.5 ps    190.4 ps    208.3 ps    199.4 ps
+  TT      136.4 ps    161.9 ps    25.5 ps  149.0 ps    143.2 ps    157.4 ps    150.3 ps
+  FF      109.0 ps    133.5 ps    24.5 ps  120.5 ps    116.0 ps    128.1 ps    122.0 ps
+  ======  ==========  ==========  =======  ==========  ==========  ==========  ============
+
+  The tile's own clock report, which drives the clock port through the constraints' driving cell, gives
+  233.8 ps to the latest flop and 27.4 ps of skew at SS (run 18). Registers that face a tile should be clocked at the
+  tile pin's arrival plus the E0 mean (west side) or the E3 mean (east side); the top's facing registers are
+  within 9.1 ps (assembler) and 13.5 ps (compaction register) of that at SS, run 18.
+- Port budgets (Filefish-OLR specification, section Tile port budgets): every input is constrained from -32 to
+  525 ps and every output from 0 to 525 ps, counted from the tile's mean clock arrival, with 8 and 30 ps of
+  uncertainty for hold and setup. Two neighbours share one boundary path: its hold margin of 48 ps (40 ps brought
+  by the input side, 8 ps by the output side) covers the 47 ps a boundary needs at FF (20 ps pin mismatch, 19 ps
+  OCV, 8 ps uncertainty). A top that breaks the 20 ps pin rule eats that margin first.
+- ``rst_n`` is synchronous. Drive it from a flop under each tile, clocked by the same tree, as the top does with
+  ``tile_rst_n_q``.
 - ``scan_en_in`` and ``test_mode_in`` pass through to ``scan_en_out`` and ``test_mode_out``. They are constants
   in both modes and are never timed as one-cycle paths.
 - The eight scan segments of each tile (``scan_in[j]`` to ``scan_out[j]``) hold 238 or 239 flops each. The
@@ -60,10 +91,13 @@ Power
 -----
 
 The tile's grid is M1/M2 rails with M5/M6 straps; its VDD and VSS pins are the M6 straps. The top reaches them
-with M7 straps and an M8/M9 mesh. Static IR drop is shared out between the levels: 0.5% inside the tile (0.14%
-measured in run 06b) and 1.5% at the top (1.15% on VDD and 1.20% on VSS in run 17, fed from the bump points
-listed in the top's sign-off configuration). Each SRAM is taken at 3 mW, an estimate on the kit's
-typical-only abstract model, and the SRAM timing figures rest on the same model.
+with M7 straps and an M8/M9 mesh. Static IR drop is shared out between the levels: 0.5% inside the tile,
+measured from the tile's own pins (0.13% on VDD and 0.15% on VSS, run 18), and 1.5% at the top, from the bump
+points listed in the top's sign-off configuration (1.15% on VDD and 1.20% on VSS, run 18). The worst top drop sits at a clock buffer of the west cluster. Power on the workload at
+TT is 2.98 mW a tile and 53.65 mW for the top with its tiles and SRAMs (run 18).
+
+Each SRAM is taken at 3 mW, an estimate on the kit's typical-only abstract model, and the SRAM timing figures
+(the SRAM clock pins within 11 ps of their feeder flops, the SRAM input hold buffers) rest on the same model.
 
 Clocks and modes
 ----------------
@@ -71,3 +105,25 @@ Clocks and modes
 Two clocks, core_clk (1.0 GHz in func, 100 MHz in shift) and apb_clk (100 MHz), asynchronous to each other.
 Every path between them goes through the request and acknowledge handshake and is bounded at 1.0 ns. Modes are
 func (scan_en = 0, test_mode = 0) and shift (both 1).
+
+Resets
+------
+
+Each domain has its own reset pin, asserted asynchronously and released through a two-stage synchronizer that
+test_mode bypasses (Filefish-OLR specification, section Resets; Filefish-OLR interface, section Resets):
+
+- ``core_rst_n`` clears the whole core, the tiles' configurations included, and drops in-flight crossings; the
+  APB registers keep their values, and commands are refused with PSLVERR until the core reports ready.
+- ``apb_rst_n`` returns REF, OFFSET and STEP0 to STEP7 to their reset values and withdraws a pending command;
+  the core runs on with the copies it took.
+- The logic behind each synchronizer resets synchronously, so its clock must run while the reset is low. The
+  reset pins are timed by a 1.0 ns maximum delay to their synchronizers, with no port budget.
+
+Scan
+----
+
+Chains 0 to 7 run in core_clk from the top's west logic through the same segment of tiles 0 to 7 to the top's
+east logic; chain 8 holds the apb_clk flops. Each tile segment holds 238 or 239 flops, and a whole chain 2,676 to
+2,686 flops (chain 8: 189). The scan flops have only an inverted output, so every stage inverts; the parity of
+each chain is printed by ``tests/scan/flush.py``. Run 18's scan flush shifted patterns through all nine chains
+of the routed netlists and passed.

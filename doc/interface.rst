@@ -9,7 +9,7 @@ A cycle of a port is the core_clk cycle in which the port is driven. Inputs are 
 ends that cycle, and outputs change just after the rising edge that starts it.
 
 Rules name the testbench run that checks them, by the NAME of its ``+test=NAME`` (top bench
-``tb/olr_top_tb.sv``, tile bench ``tb/olr_tile_tb.sv``). The RTL is that of run 14 (top) and run 11 (tile).
+``tb/olr_top_tb.sv``, tile bench ``tb/olr_tile_tb.sv``). The RTL is the frozen RTL (Filefish-OLR specification, section RTL freeze), signed off in run 18.
 Every top run named here passes, except ``offset_zero`` and ``quick_rerun``, which fail on that RTL and are
 marked as misses below. A rule marked "not covered" is checked by no bench run. ``meets`` and ``quick_rerun``
 run apb_clk at 2 ns in part, because at the specified 10 ns some of these requests never meet.

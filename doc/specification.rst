@@ -348,7 +348,7 @@ Tile
 The tile is 52.92 um wide and 105.84 um tall (2:1), routed on M1 to M6 with its power pins on M6. Its outline is
 sized for 52% utilization from the synthesized cell area: 2,744.6 um2 in run 02 is 52.2% of the 5,262.8 um2 core.
 After the clock tree, the hold buffers, repair and the scan enable tree, the routed cells take 3,128.1 um2, 59.4%
-of the core (run 11, taps, fill and decap not counted).
+of the core (runs 11 and 18, taps, fill and decap not counted).
 
 - Pins are placed by object slot. The edge is cut into eight equal horizontal bands of 13.25 um, and band j holds
   the coordinates and masks of the four objects of slot j (4 x 17 + 4 = 72 pins), on M4 and M6.
@@ -574,8 +574,8 @@ The plan put the tile at about 28,000 cells after scan insertion: 64 pair units 
 flops, the class selects, clock gates and buffers. The first synthesis measured 18,101 cells at SAT = 31 and
 13,763 at SAT = 15 before scan (run 01 of the run records), and the placed tile with scan flops and placement
 buffers has 22,441 cells and 2,833 um2 (run 02). SAT = 31 comes nearest to the plan, so it stays. With the clock
-tree, hold buffers and repair the routed tile has 26,392 cells and 3,162 um2 (run 11), so we correct the planned
-tile size to about 26,400 cells.
+tree, hold buffers and repair the routed tile has 26,392 cells and 3,162 um2 (run 11, repeated by run 18), so we
+correct the planned tile size to about 26,400 cells.
 
 The top's flops:
 
@@ -599,8 +599,10 @@ total                                                         about 6,200
 
 The plan put the top's logic at about 16,000 cells, the 1,024-bit crossbar being the largest part. Synthesis gives
 18,173 cells and placement 19,332 (run 05b), and the routed top, with its clock tree, its delay cells and the
-tree stage's hold buffers, has 26,895 (run 14). The whole engine is therefore about 8 x 26,392 + 26,895 =
-238,000 cells, close to the planned 240,000.
+tree stage's hold buffers, has 23,069 (run 18; 26,895 in run 14, before the scan chains were reordered by clock
+leaf and the tree stage's hold buffers fell from 3,352 to 1,294). The whole engine is therefore about
+8 x 26,392 + 23,069 = 234,000 cells, close to the planned 240,000, and we correct the planned top size to about
+23,000 cells.
 
 Sizing parameter SAT
 --------------------
