@@ -108,3 +108,7 @@ left is 21.3 ps at SS (``u_tile_4/casc_in_update``, hold) and 15.6 ps at FF, in 
 
 ``make views`` on this build wrote 22 files and the manifest; every file that a sign-off recorded matched its
 recorded sha256.
+
+After the run, ``signoff run signoff/olr_tile.toml --release`` and ``signoff run signoff/olr_top.toml --release``
+on this build (each with its own ``--out``) gave SIGNOFF PASS at both levels with the release bars (28 and 30
+checks, the same figures).
