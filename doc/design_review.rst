@@ -172,9 +172,9 @@ Found while writing the specification
      - medium
      - The link input registers and the list output register are balanced within 30 ps of their mean, at the
        level of the tiles' port flops.
-     - sign-off clocks check, port registers at most 36.4 ps from their mean at SS (run 18): inside the
-       sign-off's 50 ps, but over the 30 ps that this fix aimed at. The farthest is a compaction entry select
-       register clocked 36.4 ps late (``u_compact.g_class[3].g_record[5].entry_select_reg``).
+     - ``flow/olr_top/port_registers.tcl``: the 1,177 port registers within 21.0 ps of their own mean at SS,
+       13.9 ps at TT and 9.8 ps at FF (run 18). The sign-off's port skew check, which counts from the mean of all
+       core_clk registers, gives 36.4 ps against its 50 ps.
    * - W2
      - The kit's behavioural SRAM model ORs a write into the old word. Slot 0 written by crossing 0 and again by
        crossing 32 returns the OR of both records, so every list is wrong from the 33rd crossing of a run on.

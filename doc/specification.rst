@@ -452,8 +452,11 @@ the west end of the strip.
 
 The totals add up: 245 + 350 = 595 ps, and 20 ps between tile pins plus 80 ps inside a tile give 100 ps.
 
-- The port budgets of the top count from the mean clock arrival at its port registers, so these registers are
-  balanced among themselves. We balance them, and all other top flops, to the level of the tiles' port flops.
+- The port registers are balanced among themselves, and we balance them, and all other top flops, to the level
+  of the tiles' port flops. The constraints count the top's port budgets from the register nearest the mean
+  clock arrival of all the top's core_clk registers (the sign-off's ``at_mean_arrival``), which is not the port
+  registers' own mean: in run 18 that reference is 389.2 ps at SS and the port registers' mean 426.4 ps, so the
+  link input registers sit about 27 ps behind the reference and their hold is repaired at the top inputs.
 - The SRAM clock pins are ordinary sinks of the register tree, balanced with the feeder flops that drive them.
   Each adds 25 fF, which would shift a leaf by about 30 ps if it were attached after the tree was built.
 - The SRAM inputs have 50 ps of hold in the kit's Liberty. That is repaired at the top, where the paths are
