@@ -15,8 +15,9 @@ them all. Nothing built is committed. The manifest checks every file that a sign
 sha256 in that sign-off's report, and refuses a build file written after its level's sign-off. Its run column
 names the checkout that gathered the files; the build folders themselves record no commit.
 
-The views of this release come from run 18, ``make signoff`` on a clean clone of commit 17c5079
-(``runs/18-make-signoff-clean-clone.rst``); ``make views`` on that build wrote 22 files.
+The views of release 1.0 come from run 19, ``make signoff`` on a clean clone of commit c3cbca4
+(``runs/19-make-signoff-closing.rst``); ``make views`` on that build wrote 22 files. Run 19 repeated run 18's
+databases, so the figures below, which name run 18, hold for it unchanged.
 
 ================================ ==========================================================================
 file in build/views              content

@@ -28,6 +28,7 @@ run  level      commit      stage reached    WNS ps     TNS ps      hold ps    o
 16   olr_tile   1f0a1fc     views, flat      --         --          --         --        --     --         16-tile-views-against-flat
 17   olr_top    548b395     GDS, sign-off    +103.2     0           +2.3       0         0      4,243      17-top-clock-scan-order
 18   both       17c5079     make signoff     +105.4     0           +2.9       0         0      4,243      18-make-signoff-clean-clone
+19   both       c3cbca4     make signoff     +105.4     0           +2.9       0         0      4,243      19-make-signoff-closing
 ===  =========  ==========  ===============  =========  ==========  =========  ========  =====  =========  ===============
 
 Area is the standard-cell area without taps and fill (the tile's row 01 is before scan insertion). Run 13 ran
@@ -37,4 +38,5 @@ signoff`` on a clean clone, stopped in the top's detailed routing. Run 16 rewrot
 database and compared them with flat timing on run 14's top. Run 17 took the top from run 14's placement: tree
 stage and routing of commit 1519c4e, ECO stage of 548b395 (its area is the sign-off's cell_area_um2). Run 18 is
 ``make signoff`` in one invocation on a clean clone; it stopped only at the top's clock report at TT, for a missing
-make prerequisite (the slacks and area are the top's).
+make prerequisite (the slacks and area are the top's). Run 19, the closing run, is ``make signoff`` on a clean
+clone of the fixed commit: it ran to its end with every check passing and repeated run 18's databases.
