@@ -38,20 +38,20 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # Cascade, configuration chain, scan data and reset are registered on both sides of the channel. The two
-# budgets add up to the period plus the neighbour's skew and OCV, and every input owns 40 ps of the
-# neighbour hold margin.
+# budgets add up to the period plus the neighbour's skew and OCV. For hold, the output side brings 43 ps after
+# the mean edge, which its E3 clock-to-output has anyway, and the input side only its 8 ps of uncertainty.
 set registered_inputs [get_ports {rst_n casc_in* cfg_in_* scan_in*}]
 set registered_outputs [get_ports {casc_out* cfg_out_* scan_out*}]
 set_input_delay {*}$outside -max 525 $registered_inputs
-set_input_delay {*}$outside -min -32 $registered_inputs
+set_input_delay {*}$outside -min 0 $registered_inputs
 set_output_delay {*}$outside -max 525 $registered_outputs
-set_output_delay {*}$outside -min 0 $registered_outputs
+set_output_delay {*}$outside -min -35 $registered_outputs
 
 # Scan enable and test mode pass through the tile from west to east. They are constant in both modes, and
 # these budgets only bound the feedthrough for integration.
 set test_inputs [get_ports {scan_en_in test_mode_in}]
 set test_outputs [get_ports {scan_en_out test_mode_out}]
 set_input_delay {*}$outside -max 350 $test_inputs
-set_input_delay {*}$outside -min -32 $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
 set_output_delay {*}$outside -max 350 $test_outputs
-set_output_delay {*}$outside -min 0 $test_outputs
+set_output_delay {*}$outside -min -35 $test_outputs

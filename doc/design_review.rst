@@ -192,6 +192,74 @@ Found while writing the specification
        one-cycle core resets at seven positions around a RUN). The handshake run found that a refused RUN could
        still be carried out, which was fixed by holding the core's command intake until it reports ready.
 
+Release 1.1 hold split
+----------------------
+
+Release 1.1 moves most of the tile boundary's hold margin from the receiving tile's inputs to the sending tile's
+outputs (Filefish-OLR specification, section Tile port budgets). The new split was read against the
+specification and the integration notes alone, by working each boundary at FF in func and shift. R1 is the
+change itself, and R2 to R7 are the faults and gaps that reading found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 24 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The split breaks if a tile's earliest output comes out before 43 ps after its mean edge at FF while its
+       neighbour's input adds only its 8 ps, or if the top matches the tile clock pins worse than 20 ps.
+     - high
+     - Output minimum delay -35 ps and input minimum delay 0 ps in the tile's constraints and its sign-off
+       budgets. The tile's own sign-off holds every output to the 43 ps, and the top's clock report holds the
+       pins to 20 ps.
+     - the tile's sign-off and the top's clock report in run 21, and flat timing of run 21, every boundary pin in func and shift at SS and FF
+   * - R2
+     - Assembler to tile 0, FF, func (``casc_in*``) and shift (``scan_in*`` and ``cfg_in_*`` from the top's west
+       logic). With the assembler allowed 15 ps before tile 0's port flops and 19 ps of OCV, its clock-to-output
+       and wire must bring about 32 ps more than before, because tile 0's inputs no longer add their own 40 ps.
+     - medium
+     - The top times the whole path through tile 0's FF view and repairs its own side. The delay cells this
+       takes are counted among the top's hold buffers (tile-facing class).
+     - the top's sign-off in run 21 (hold at FF in func and shift through the tile views) and flat timing of run 21
+   * - R3
+     - Tile 7 to the compaction register, FF. With tile 7's outputs at the 43 ps floor and the compaction
+       register up to 15 ps after the E3 level, the margin falls to about 0 less the flop's hold time.
+     - medium
+     - Unchanged by this release, since the tile's outputs keep their own clock-to-output. The top's sign-off
+       times the path through tile 7's view, and flat timing times it on the real tile.
+     - the top's sign-off and flat timing in run 21
+   * - R4
+     - ``rst_n`` is driven by a top register under each tile, which no output contract covered, and the tile
+       input now brings 8 ps instead of 40.
+     - low
+     - The reset registers are timed by the top against each tile's view and repaired at the top.
+     - the top's sign-off and flat timing in run 21
+   * - R5
+     - The OCV term rested on an unstated "380 ps of unshared clock". Read as 236 ps a side, the margin is -0.7
+       ps.
+     - medium
+     - The derivation now counts the top's branch to both pins as unshared (at most 143 ps each at FF, run 19),
+       and states that each tile's own check already derates its internal clock from its reference pin. The
+       need is 42.3 ps against 51.
+     - the specification's table, with the branch figures of run 19's FF clock report
+   * - R6
+     - The split was derived at FF only, while OCV grows at SS (about 23 ps) and the documents did not say
+       whether shift uses the same budgets.
+     - low
+     - At SS the need is 50.7 ps and the outputs arrive at least 61.5 ps after the mean (run 19). The shift
+       constraints read the same budgets.
+     - the tile's sign-off at SS and FF in both modes, run 21
+   * - R7
+     - Every figure behind the split came from release 1.0 views and flat timing, with the old input delays.
+     - medium
+     - The tile is rebuilt on the split and the top, flat timing and the model comparison are run again on its
+       views.
+     - run 21, ``make signoff`` on a clean clone, with flat timing and the model comparison on the new views
+
 Checks that found no fault
 --------------------------
 

@@ -76,11 +76,17 @@ Using the tile
   233.8 ps to the latest flop and 27.4 ps of skew at SS (run 18). Registers that face a tile should be clocked at the
   tile pin's arrival plus the E0 mean (west side) or the E3 mean (east side); the top's facing registers are
   within 9.1 ps (assembler) and 13.5 ps (compaction register) of that at SS, run 18.
-- Port budgets (Filefish-OLR specification, section Tile port budgets): every input is constrained from -32 to
-  525 ps and every output from 0 to 525 ps, counted from the tile's mean clock arrival, with 8 and 30 ps of
-  uncertainty for hold and setup. Two neighbours share one boundary path: its hold margin of 48 ps (40 ps brought
-  by the input side, 8 ps by the output side) covers the 47 ps a boundary needs at FF (20 ps pin mismatch, 19 ps
-  OCV, 8 ps uncertainty). A top that breaks the 20 ps pin rule eats that margin first.
+- Port budgets (Filefish-OLR specification, section Tile port budgets): every input is constrained from 0 to
+  525 ps and every output from -35 to 525 ps, counted from the tile's mean clock arrival, with 8 and 30 ps of
+  uncertainty for hold and setup.
+- Hold contract between neighbours. One boundary path is shared by two tiles, and its hold margin is split by
+  what each side has. The sending tile's outputs arrive at least 43 ps after its mean edge at FF, which its E3
+  clock-to-output and port buffer give without added cells (51.5 ps in the tile's own FF timing, run 19). The
+  receiving tile's inputs bring only the 8 ps of hold uncertainty. Together that is 51 ps against the 47 ps a
+  boundary needs at FF (20 ps of pin mismatch, 19 ps of OCV on the unshared clock, 8 ps of uncertainty). An
+  integrator must keep the tile clock pins within 20 ps of each other, because nothing else in the path absorbs
+  a larger mismatch, and must time anything else that drives a tile input against the tile's FF view, which
+  asks for the data at the pin no earlier than the view's hold arcs allow.
 - ``rst_n`` is synchronous. Drive it from a flop under each tile, clocked by the same tree, as the top does with
   ``tile_rst_n_q``.
 - ``scan_en_in`` and ``test_mode_in`` pass through to ``scan_en_out`` and ``test_mode_out``. They are constants

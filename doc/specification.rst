@@ -445,6 +445,8 @@ the west end of the strip.
      - within 15 ps of the facing tile's port flops
    * - top port registers (link input registers, list output register)
      - within 30 ps of their mean arrival
+   * - SRAM clock pins
+     - 20 to 80 ps before the mean of their feeder flops
    * - top root to any flop
      - 595 ps, skew 100 ps across all tiles
    * - clock slew at the flops
@@ -457,17 +459,16 @@ The totals add up: 245 + 350 = 595 ps, and 20 ps between tile pins plus 80 ps in
   clock arrival of all the top's core_clk registers (the sign-off's ``at_mean_arrival``), which is not the port
   registers' own mean: in run 18 that reference is 389.2 ps at SS and the port registers' mean 426.4 ps, so the
   link input registers sit about 27 ps behind the reference and their hold is repaired at the top inputs.
-- The SRAM clock pins are ordinary sinks of the register tree, balanced with the feeder flops that drive them.
-  Each adds 25 fF, which would shift a leaf by about 30 ps if it were attached after the tree was built.
-- The SRAM inputs have 50 ps of hold in the kit's Liberty. That is repaired at the top, where the paths are
-  internal.
+- The SRAM clock pins are sinks of the register tree on buffers of their own, each hung above a leaf, because a
+  pin's 25 fF would shift a leaf by about 30 ps. They lead the feeder flops that drive the SRAM inputs by 60 ps
+  at SS (nominal), and by 20 to 80 ps at every corner. The SRAM inputs have 50 ps of hold in the kit's Liberty
+  and had about 350 ps of setup slack at SS in run 19, so the lead takes the place of hold delay on every
+  address, data and enable input, and the read paths gain it. The lead rests on the kit's typical-only SRAM
+  model with the sign-off's 10% derate, so it is an estimate.
 
-Hold between neighbouring tiles rests on this balance, not on budgets. The worst capture-minus-launch skew from
-tile k's E3 to tile k + 1's E0 is 20 ps between tile pins, less the 10 ps by which E0 leads E3 in both tiles.
-Adding 5% OCV on the unshared clock (about 19 ps at FF) and 8 ps of hold uncertainty, each tile input needs about
-37 ps of hold margin. The tile's input hold budget is 40 ps, and the tile adds delay on its inputs where the
-neighbour's clock-to-output and the channel wire fall short. The E0 to E3 coordinate path loses the same 10 to
-20 ps of hold inside the tile and is repaired there.
+Hold between neighbouring tiles rests on this balance and on the split of the boundary's hold margin between
+the two tiles (section Tile port budgets). The E0 to E3 coordinate path loses the 10 to 20 ps of E0's lead inside
+the tile and is repaired there.
 
 Power plan
 ----------
@@ -540,18 +541,64 @@ copies of the same tile. Each tile sees the other side as a port delay counted f
 - We give each side 525 ps. The tile then has 445 ps from E3's clock to its east pin and from its west pin to E0,
   after the tree, and 340 ps before it (with the 135 ps pre-tree uncertainty).
 
-Hold is split the same way. The input's minimum delay is -32 ps, so every input path must bring 40 ps of hold
-margin of its own (8 ps of uncertainty plus 32 ps), and every output must arrive at least 8 ps after the mean
-edge. Together that is 48 ps against the 47 ps a boundary needs at FF (20 ps of pin mismatch, 19 ps of OCV and
-8 ps of uncertainty). The plan's lead of E0 over E3 stays as margin on top.
+Hold is split by what each side has. A boundary path runs from tile k's E3 flop through its port buffer, the
+channel and tile k + 1's input logic to its E0 flop. Each tile times its side from its own mean clock arrival
+(the register nearest the mean, as reference pin), with the 5% derates on its own clock, so the tile's internal
+clock, the E0 lead and the later E3 (E0 4.5 ps before the mean and E3 7.6 ps after it at FF, run 18) are inside
+each side's own check, and the tile's internal OCV is counted once on each side. What neither check sees is the
+difference between the two tiles' mean edges, which at FF is:
+
+=============================================================== ======
+item                                                            ps
+=============================================================== ======
+tile clock pins matched at the top                              20
+OCV, 5% of the top's branch to both tile pins (at most 143 ps    14.3
+each at FF in run 19, all of it counted as unshared)
+hold uncertainty                                                8
+boundary need                                                   42.3
+=============================================================== ======
+
+The channel wire (about 1 ps at FF) is not credited.
+
+The sending side brings most of the margin without any added cell. Its earliest output is the E3 clock-to-output
+through the port buffer: 168.6 ps from the clock pin in the tile's FF view (``scan_out[6]``, 4 fF, early arc),
+which is 48.1 ps after the tile's mean insertion of 120.5 ps, and 51.5 ps after the mean in the tile's own FF
+timing with derates (run 19). We therefore ask every output to arrive at least 43 ps after the mean edge (output
+minimum delay -35 ps plus the 8 ps of uncertainty), which leaves 5 ps against the view. The input side keeps the
+remainder: an input minimum delay of 0 ps, so every input path brings 8 ps of hold margin of its own.
+
+============================================ ======
+boundary hold margin at FF                   ps
+============================================ ======
+output side, arrival after the mean edge     43
+input side, uncertainty on the input path    8
+both sides                                   51
+boundary need                                42.3
+============================================ ======
+
+The 8.7 ps left over covers a tile whose outputs come out earlier than the view's 48.1 ps, down to the 43 ps
+floor. At SS the pin mismatch and uncertainty are the same and the branch OCV grows to about 23 ps (5% of two
+branches of about 227 ps), a need of 50.7 ps, while the outputs arrive later, at least 61.5 ps after the mean in
+the tile's own SS timing (run 19), so FF binds. The same budgets
+hold in both modes, because the shift constraints read the same file.
+
+An input that falls short of its 8 ps takes one delay cell at its pin, and an output that arrives before 43 ps
+takes one at its port buffer, so no boundary carries a chain. Before release 1.1 the input side owned 40 ps (input
+minimum -32 ps) and the output side 8 ps, which put five or six delay cells on about 600 tile inputs while the
+outputs already arrived 51 ps after the mean edge.
 
 ========================================= ================== =================
 tile ports                                input delay ps     output delay ps
 ========================================= ================== =================
-casc_in*, cfg_in_*, scan_in*, rst_n       -32 to 525         --
-casc_out*, cfg_out_*, scan_out*           --                 0 to 525
-scan_en_in, test_mode_in and their outs   -32 to 350         0 to 350
+casc_in*, cfg_in_*, scan_in*, rst_n       0 to 525           --
+casc_out*, cfg_out_*, scan_out*           --                 -35 to 525
+scan_en_in, test_mode_in and their outs   0 to 350           -35 to 350
 ========================================= ================== =================
+
+Where the top faces a tile, it times the whole path through the tile's views, which carry the tile's own input
+path and clock-to-output, and repairs its own side. The assembler's output registers therefore need only what
+tile 0's view asks at FF, and the compaction register sees tile 7's outputs at least 43 ps after tile 7's mean
+edge.
 
 Scan enable and test mode are constant in both modes (case analysis), so their budgets only bound the
 feedthrough for integration. Every input is driven by BUFx2_ASAP7_75t_L and every output sees 4 fF, the

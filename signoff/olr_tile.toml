@@ -18,38 +18,38 @@ sdc = ["constraints/olr_tile.shift.sdc"]
 # The tile's own share of the neighbour relation, derived in the specification (section Tile port budgets).
 [[timing.port]]
 name = "*"
-input_ns = [-0.032, 0.35]
-output_ns = [0.0, 0.35]
+input_ns = [0.0, 0.35]
+output_ns = [-0.035, 0.35]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = "casc_in*"
-input_ns = [-0.032, 0.525]
+input_ns = [0.0, 0.525]
 
 [[timing.port]]
 name = "cfg_in_*"
-input_ns = [-0.032, 0.525]
+input_ns = [0.0, 0.525]
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [-0.032, 0.525]
+input_ns = [0.0, 0.525]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [-0.032, 0.525]
+input_ns = [0.0, 0.525]
 
 [[timing.port]]
 name = "casc_out*"
-output_ns = [0.0, 0.525]
+output_ns = [-0.035, 0.525]
 
 [[timing.port]]
 name = "cfg_out_*"
-output_ns = [0.0, 0.525]
+output_ns = [-0.035, 0.525]
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 0.525]
+output_ns = [-0.035, 0.525]
 
 # SCAN
 [[inserted]]

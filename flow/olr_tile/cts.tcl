@@ -264,10 +264,14 @@ insert_buffer -net [get_nets scan_en_in] -load_pins $enable_loads -buffer_cell B
     -buffer_name scan_enable_buffer -net_name scan_enable
 
 # FUNCTIONAL REPAIR
-# Hold keeps a margin of 6 ps, because hold inside a block reads a few ps worse in flat timing at the top.
+# Hold keeps a margin of 6 ps, because hold inside a block reads a few ps worse in flat timing at the top. Hold
+# repair alone may use the kit's RVT delay cells, which the platform bars with the other fractional sizes: one
+# HB4 gives about the delay of three BUFx2, so an input short of 30 ps at SS takes one cell instead of a chain.
 repair_design
 repair_timing -setup -setup_margin 10 -sequence unbuffer,sizeup,swap,buffer,vt_swap
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 6
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 detailed_placement
 estimate_parasitics -placement
 
@@ -276,7 +280,9 @@ estimate_parasitics -placement
 read_constraints constraints/olr_tile.shift.sdc
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 6
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 detailed_placement
 optimize_mirroring
 

@@ -61,7 +61,9 @@ foreach corner {SS FF} {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -sequence unbuffer,sizeup,swap,buffer,vt_swap
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 6
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
@@ -97,7 +99,12 @@ global_connect
 
 # DETAILED ROUTE
 set drc_report $build/reports/route_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
+source [file join [file dirname [info script]] .. route_tail.tcl]
+foreach file [glob -nocomplain $drc_report-*.rpt] {
+    file delete $file
+}
+detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1
+set tail_passes [list_routing_tail $drc_report $build/reports/route_tail.txt]
 set antennas [check_antennas -report_file $build/reports/antenna_route.txt]
 
 write_db $build/6_route.odb
@@ -123,6 +130,7 @@ dict for {key value} $grt_slack {
     puts $stream [format "%-24s %.2f" grt_$key $value]
 }
 puts $stream [format "%-24s %d" drc_violations $violations]
+puts $stream [format "%-24s %d" passes_after_eighth $tail_passes]
 puts $stream [format "%-24s %d" antenna_violations $antennas]
 puts $stream [format "%-24s %d" unrouted_nets [llength $unrouted]]
 puts $stream [format "%-24s %.1f" cell_area_um2 $cell_area]

@@ -447,7 +447,9 @@ if {$electrical > 0} {
 foreach mode {func shift} {
     read_constraints constraints/olr_top.$mode.sdc
     if {[worst FF min] < 0} {
+        unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
         repair_timing -hold -hold_margin 2
+        set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
     }
 }
 read_constraints constraints/olr_top.func.sdc
