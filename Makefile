@@ -63,7 +63,7 @@ $(TILE_BUILD)/5_cts.odb: $(TILE_BUILD)/4_place.odb $(TILE_FLOW)/cts.tcl flow/pla
 	$(OPENROAD) $(TILE_FLOW)/cts.tcl > $(TILE_BUILD)/cts.log 2>&1 || (tail -20 $(TILE_BUILD)/cts.log; exit 1)
 	cat $(TILE_BUILD)/reports/cts_summary.txt
 
-$(TILE_BUILD)/6_route.odb: $(TILE_BUILD)/5_cts.odb $(TILE_FLOW)/route.tcl flow/platform.tcl
+$(TILE_BUILD)/6_route.odb: $(TILE_BUILD)/5_cts.odb $(TILE_FLOW)/route.tcl flow/route_tail.tcl flow/platform.tcl
 	$(OPENROAD) $(TILE_FLOW)/route.tcl > $(TILE_BUILD)/route.log 2>&1 || (tail -20 $(TILE_BUILD)/route.log; exit 1)
 	cat $(TILE_BUILD)/reports/route_summary.txt
 	grep -E "^Total wire length =" $(TILE_BUILD)/route.log | tail -1
@@ -191,3 +191,13 @@ own-checks:
 	openroad -python -no_splash -exit tests/vt/vt_share.py olr_top build/olr_top/6_final.odb || status=1; \
 	tests/flat/run.sh || status=1; \
 	exit $$status
+
+# RELEASE RECORD
+# Figures of both levels for a run record (power split, cells, hold buffers by class, threshold voltages, area),
+# and the sha256 of every stage's DEF and netlist, from a finished make signoff.
+.PHONY: release-figures stage-hashes
+release-figures:
+	python3 flow/release_figures.py build build/figures
+
+stage-hashes:
+	flow/stage_hashes.sh build build/stage_hashes

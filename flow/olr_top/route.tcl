@@ -75,9 +75,13 @@ global_route -start_incremental
 # after detailed routing, so the repair keeps a margin of 20%.
 repair_design -slew_margin 20 -cap_margin 20
 # Hold buffers and legalisation cost setup slack (run 09 went from +6.3 ps after setup repair to -9.9 ps), so
-# setup is repaired again after hold, and both keep 10 ps for the difference to extracted parasitics.
+# setup is repaired again after hold, with 10 ps for the difference to extracted parasitics. Hold keeps 4 ps:
+# at 10 ps this repair added 633 buffers in run 19, and 470 of them sat on endpoints that meet without them in
+# the extracted timing. The ECO stage repairs what misses after extraction.
 repair_timing -setup -setup_margin 10 -sequence unbuffer,sizeup,swap,buffer,vt_swap
-repair_timing -hold -hold_margin 10
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
+repair_timing -hold -hold_margin 4
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_timing -setup -setup_margin 10 -sequence sizeup,swap,vt_swap
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
@@ -117,7 +121,12 @@ global_connect
 write_db $build/6_grt.odb
 # The database is written at once, because detailed routing takes most of the run.
 set drc_report $build/reports/route_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
+source [file join [file dirname [info script]] .. route_tail.tcl]
+foreach file [glob -nocomplain $drc_report-*.rpt] {
+    file delete $file
+}
+detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1
+set tail_passes [list_routing_tail $drc_report $build/reports/route_tail.txt]
 write_db $build/6_route.odb
 set antennas [check_antennas -report_file $build/reports/antenna_route.txt]
 
@@ -143,6 +152,7 @@ dict for {key value} $grt_slack {
     puts $stream [format "%-24s %.2f" grt_$key $value]
 }
 puts $stream [format "%-24s %d" drc_violations $violations]
+puts $stream [format "%-24s %d" passes_after_eighth $tail_passes]
 puts $stream [format "%-24s %d" antenna_violations $antennas]
 puts $stream [format "%-24s %d" unrouted_nets [llength $unrouted]]
 puts $stream [format "%-24s %.1f" cell_area_um2 $cell_area]

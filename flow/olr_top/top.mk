@@ -96,7 +96,7 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/4_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)
 	cat $(TOP_BUILD)/reports/cts_summary.txt
 
 # ROUTING
-$(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/5_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/checks.tcl
+$(TOP_BUILD)/6_route.odb: $(TOP_BUILD)/5_cts.odb $(TOP_FLOW)/route.tcl flow/route_tail.tcl $(TOP_FLOW)/checks.tcl
 	TILE_VIEWS=$(TILE_VIEWS) $(TOP_OPENROAD) $(TOP_FLOW)/route.tcl > $(TOP_BUILD)/route.log 2>&1 \
 	|| (tail -20 $(TOP_BUILD)/route.log; exit 1)
 	cat $(TOP_BUILD)/reports/route_summary.txt
@@ -141,7 +141,7 @@ olr_top-final: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.png
 # database, say) with estimated ones. A limit can be tightened on the command line, for example MAX_PIN_SPREAD_PS=10.
 TOP_CLOCK_DB ?= $(TOP_BUILD)/6_final.odb
 TOP_CLOCK_LIMITS := MAX_PIN_INSERTION_PS MAX_PIN_SPREAD_PS MAX_INSERTION_PS MAX_TILE_SKEW_PS MAX_FACING_OFFSET_PS \
-	MAX_SRAM_OFFSET_PS MAX_VIEW_DIFFERENCE_PS
+	MAX_VIEW_DIFFERENCE_PS
 TILE_INSERTION_DIR ?= $(TOP_BUILD)/reports
 
 olr_top-clock: $(TOP_CLOCK_DB) $(foreach corner,ss tt ff,$(TILE_INSERTION_DIR)/tile_insertion_$(corner).txt)
