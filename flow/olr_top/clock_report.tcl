@@ -24,7 +24,6 @@ set max_pin_spread [limit MAX_PIN_SPREAD_PS 20]
 set max_insertion [limit MAX_INSERTION_PS 595]
 set max_tile_skew [limit MAX_TILE_SKEW_PS 100]
 set max_facing_offset [limit MAX_FACING_OFFSET_PS 15]
-set max_sram_offset [limit MAX_SRAM_OFFSET_PS 15]
 set max_view_difference [limit MAX_VIEW_DIFFERENCE_PS 10]
 
 # DESIGN
@@ -183,7 +182,8 @@ foreach {label patterns tile_name key} [list \
 }
 
 # SRAM CLOCK PINS
-# Each SRAM pin against the mean of the flops that drive its inputs.
+# Each SRAM pin against the mean of the flops that drive its inputs. The pin leads them by 20 to 80 ps: the
+# lead saves hold delay on the SRAM inputs and is bounded by their setup slack.
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram7_256x32"} continue
     set name [$inst getName]
@@ -201,8 +201,8 @@ foreach inst [$block getInsts] {
     set sram_arrival [arrival_of [get_pins $name/clk]]
     set offset [expr {$sram_arrival - [mean $feeders]}]
     puts [format "CLOCK %s %-36s %8.1f ps, %.1f ps from its %d feeder flops" $corner "$name/clk" $sram_arrival $offset [llength $feeders]]
-    if {abs($offset) > $max_sram_offset} {
-        lappend failures [format "%s/clk is %.1f ps from its feeder flops" $name $offset]
+    if {$offset > -20.0 || $offset < -80.0} {
+        lappend failures [format "%s/clk is %.1f ps from its feeder flops, outside a lead of 20 to 80 ps" $name $offset]
     }
 }
 

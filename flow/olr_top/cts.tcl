@@ -555,7 +555,9 @@ foreach {pins group_target} $facing {
 
 # SRAM CLOCK PINS
 # Each SRAM clock pin gets a buffer of its own, hung on the net that feeds the leaf buffer of the nearest
-# ungated register and sized so that the pin arrives with the feeder flops that drive the SRAM's inputs. A pin
+# ungated register and sized so that the pin leads the feeder flops that drive the SRAM's inputs by 60 ps at SS.
+# The kit's SRAM asks 50 ps of hold on every input, and its inputs had 350 ps of setup slack in run 19, so the
+# lead takes the place of about three hold buffers an input. A pin
 # hung on a leaf would add 25 fF to it and delay that leaf's flops by about 30 ps. A net counts as ungated only
 # if no clock gate stands between it and the clock port: run 10 hung two SRAMs below a gate, two buffers down,
 # which the timing did not show and the gate-level simulation did.
@@ -583,6 +585,7 @@ foreach pin $register_pins {
     }
 }
 set ungated_leaves [lsort -unique $ungated_leaves]
+set sram_lead 60.0
 foreach inst $srams {
     set name [$inst getName]
     set feeders {}
@@ -616,9 +619,10 @@ foreach inst $srams {
     set buffer [sta::sta_to_db_inst [get_cells ${name}_clock]]
 
     # Where even the fastest size arrives late, the buffer moves one level up the tree and is sized again.
+    set sram_target [expr {[arrival $feeders] - $sram_lead}]
     for {set level 0} {$level < 4} {incr level} {
-        size_for_arrival [get_cells ${name}_clock] $sram_pin [arrival $feeders] $buffer_cells
-        if {[arrival $sram_pin] < [arrival $feeders] + 5.0} break
+        size_for_arrival [get_cells ${name}_clock] $sram_pin $sram_target $buffer_cells
+        if {[arrival $sram_pin] < $sram_target + 5.0} break
         set driver [[$parent getFirstOutput] getInst]
         if {![string match BUF* [[$driver getMaster] getName]] || ![ungated [[$driver findITerm A] getNet]]} break
         set parent [[$driver findITerm A] getNet]
@@ -626,9 +630,9 @@ foreach inst $srams {
         [$buffer findITerm A] connect $parent
         estimate_parasitics -placement
     }
-    incr delay_buffers [delay_to_target [get_cells ${name}_clock] $sram_pin [arrival $feeders] ${name}_clock_delay]
-    puts [format "SRAM %s: clock pin at %.1f ps, %d feeder flops at %.1f ps" $name [arrival $sram_pin] \
-        [llength $feeders] [arrival $feeders]]
+    incr delay_buffers [delay_to_target [get_cells ${name}_clock] $sram_pin $sram_target ${name}_clock_delay]
+    puts [format "SRAM %s: clock pin at %.1f ps, %d feeder flops at %.1f ps, target %.1f ps" $name \
+        [arrival $sram_pin] [llength $feeders] [arrival $feeders] $sram_target]
 }
 foreach inst $srams {
     if {![ungated [[$inst findITerm clk] getNet]]} {
@@ -655,10 +659,13 @@ order_scan_by_leaf $block
 estimate_parasitics -placement
 
 # FUNCTIONAL REPAIR
-# Hold keeps a margin of 5 ps for the difference between estimated and extracted parasitics.
+# Hold keeps a margin of 5 ps for the difference between estimated and extracted parasitics. As in the tile,
+# hold repair alone may use the kit's RVT delay cells.
 repair_design
 repair_timing -setup -setup_margin 10 -sequence unbuffer,sizeup,swap,buffer,vt_swap -repair_tns 100
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 5
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 detailed_placement
 estimate_parasitics -placement
 
@@ -667,7 +674,9 @@ estimate_parasitics -placement
 read_constraints constraints/olr_top.shift.sdc
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 5
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_R]
 detailed_placement
 optimize_mirroring
 
