@@ -69,6 +69,11 @@ step top_tile_views make olr_top-views TILE_VIEW_SOURCE=build/olr_tile/4_place.o
 step top_synth make olr_top-synth TILE_VIEWS=build/olr_top/tile_views
 step top_early signoff run signoff/olr_top.toml --early build/olr_top/1_synth.v -D tile_views=build/olr_top/tile_views --out build/ci/top_early
 
+# PLACED TOP AGAINST THE FLOORPLAN AND SCAN TARGETS
+step top_place make olr_top-place TILE_VIEWS=build/olr_top/tile_views
+step top_targets openroad -python -no_splash -exit tests/targets/check_targets.py olr_top build/olr_top/4_place.odb
+step top_targets_bad_input openroad -python -no_splash -exit tests/targets/bad_input.py --level olr_top --out build/ci/targets_bad_top
+
 # FUNCTION RESULTS
 wait $tile_function
 record tile_function $?

@@ -73,6 +73,88 @@ def open_channel(block):
     raise RuntimeError("no blockage found in the first channel")
 
 
+# SCAN DAMAGE
+def scan_loads(net):
+    return [iterm for iterm in net.getITerms() if iterm.isInputSignal()
+            and re.fullmatch(r"SI|scan_in\[\d+\]", iterm.getMTerm().getName())]
+
+
+def first_flop(block, chain):
+    net = block.findBTerm(f"scan_in[{chain}]").getNet()
+    while not scan_loads(net):
+        buffers = [iterm.getInst() for iterm in net.getITerms() if iterm.isInputSignal()
+                   and iterm.getInst().getMaster().getName().startswith(("BUF", "HB"))]
+        if len(buffers) != 1:
+            raise RuntimeError(f"scan_in[{chain}] reaches no flop through buffers")
+        net = buffers[0].findITerm("Y").getNet()
+    return scan_loads(net)[0].getInst()
+
+
+def next_load(flop):
+    loads = scan_loads(flop.findITerm("QN").getNet())
+    if len(loads) != 1:
+        raise RuntimeError(f"{flop.getName()} reaches the next stage through a buffer")
+    return loads[0]
+
+
+# The flop's successor takes over its SI net, and the flop is left with an open SI.
+def unlink(flop):
+    si = flop.findITerm("SI")
+    source = si.getNet()
+    successor = next_load(flop)
+    si.disconnect()
+    successor.disconnect()
+    successor.connect(source)
+
+
+def link(flop, after):
+    net = after.findITerm("QN").getNet()
+    successor = next_load(after)
+    successor.disconnect()
+    flop.findITerm("SI").connect(net)
+    successor.connect(flop.findITerm("QN").getNet())
+
+
+def skip_flop(block):
+    flop = first_flop(block, 0)
+    unlink(flop)
+    return f"chain 0 skips {flop.getName()}"
+
+
+def move_flop(block, source, target):
+    flop = first_flop(block, source)
+    unlink(flop)
+    link(flop, first_flop(block, target))
+    return f"{flop.getName()} moved from chain {source} to chain {target}"
+
+
+def swap_segments(block):
+    tile = block.findInst("u_tile_3")
+    for side in ("in", "out"):
+        first = tile.findITerm(f"scan_{side}[1]")
+        second = tile.findITerm(f"scan_{side}[2]")
+        first_net, second_net = first.getNet(), second.getNet()
+        first.disconnect()
+        second.disconnect()
+        first.connect(second_net)
+        second.connect(first_net)
+    return "segments 1 and 2 of u_tile_3 swapped"
+
+
+def extra_scan_port(block):
+    bterm = odb.dbBTerm_create(odb.dbNet_create(block, "scan_in_extra"), "scan_in[9]")
+    bterm.setIoType("INPUT")
+    return "port scan_in[9] added"
+
+
+def enable_from_test_mode(block):
+    flop = first_flop(block, 0)
+    se = flop.findITerm("SE")
+    se.disconnect()
+    se.connect(block.findBTerm("test_mode").getNet())
+    return f"SE of {flop.getName()} moved to test_mode"
+
+
 def damaged_database(source, target, damage):
     db = odb.dbDatabase.create()
     odb.read_db(db, source)
@@ -122,6 +204,12 @@ cases = [
     ("olr_top", "sram_my", "sram_placement", turn_sram),
     ("olr_top", "open_channel", "channel_keepouts", open_channel),
     ("olr_top", "link_pin_south", "pin_edges", lambda block: move_pin(block, "in_eg_valid", "south")),
+    ("olr_top", "extra_scan_port", "chain_ports", extra_scan_port),
+    ("olr_top", "skipped_flop", "chains", skip_flop),
+    ("olr_top", "swapped_segments", "chain_tiles", swap_segments),
+    ("olr_top", "uneven_chains", "chain_lengths", lambda block: move_flop(block, 0, 1)),
+    ("olr_top", "apb_flop_in_chain_0", "chain_clocks", lambda block: move_flop(block, 8, 0)),
+    ("olr_top", "enable_from_test_mode", "scan_enable", enable_from_test_mode),
 ]
 
 failures = 0

@@ -263,7 +263,8 @@ def check_tile(db, settings):
 
 
 # Chain j runs from scan_in[j] through SI and QN of its flops to scan_out[j]. Buffers and inverters on the way
-# are followed, and every other cell or port on a net is functional load.
+# are followed, and every other cell or port on a net is functional load. A tile macro is entered at its
+# scan_in[k] pin.
 def chain_sinks(net, seen):
     sinks = []
     bterms = []
@@ -271,10 +272,11 @@ def chain_sinks(net, seen):
         if not iterm.isInputSignal():
             continue
         inst = iterm.getInst()
-        master = inst.getMaster().getName()
-        if is_scan_flop(inst.getMaster()) and iterm.getMTerm().getName() == "SI":
-            sinks.append(inst)
-        elif master.startswith(("BUF", "INV", "HB")) and inst.getName() not in seen:
+        master = inst.getMaster()
+        pin = iterm.getMTerm().getName()
+        if (is_scan_flop(master) and pin == "SI") or (master.isBlock() and pin.startswith("scan_in")):
+            sinks.append(iterm)
+        elif master.getName().startswith(("BUF", "INV", "HB")) and inst.getName() not in seen:
             seen.add(inst.getName())
             for out in inst.getITerms():
                 if out.isOutputSignal() and out.getNet() is not None:
@@ -285,40 +287,61 @@ def chain_sinks(net, seen):
     return sinks, bterms
 
 
+# Returns the stages of one chain, each a flop or a (tile, segment) pair, and the first problem met. A tile
+# entered at scan_in[k] is left at its own scan_out[k].
+def walk_chain(block, chain, on_chain, tile_pins):
+    start = block.findBTerm(f"scan_in[{chain}]")
+    if start is None or start.getNet() is None:
+        return [], f"scan_in[{chain}] missing or unconnected"
+    net = start.getNet()
+    stages = []
+    while True:
+        sinks, outputs = chain_sinks(net, set())
+        if len(sinks) + len(outputs) != 1:
+            flops = sum(1 for stage in stages if not isinstance(stage, tuple))
+            return stages, (f"chain {chain} forks or breaks after {flops} flops at net {net.getName()} "
+                            f"({len(sinks)} scan inputs, ports {outputs[:2]})")
+        if outputs:
+            if outputs[0] != f"scan_out[{chain}]":
+                return stages, f"chain {chain} ends at {outputs[0]}"
+            return stages, None
+
+        inst = sinks[0].getInst()
+        if inst.getMaster().isBlock():
+            segment = int(re.fullmatch(r"scan_in\[(\d+)\]", sinks[0].getMTerm().getName()).group(1))
+            if (inst.getName(), segment) in tile_pins:
+                return stages, f"chain {chain} enters {inst.getName()} scan_in[{segment}] a second time"
+            tile_pins.add((inst.getName(), segment))
+            stages.append((inst.getName(), segment))
+            out = inst.findITerm(f"scan_out[{segment}]")
+            if out is None or out.getNet() is None:
+                return stages, f"chain {chain} stops at {inst.getName()} with no scan_out[{segment}] net"
+            net = out.getNet()
+            continue
+
+        if inst.getName() in on_chain:
+            return stages, f"chain {chain} meets {inst.getName()} a second time"
+        on_chain.add(inst.getName())
+        stages.append(inst)
+        qn = inst.findITerm("QN")
+        if qn is None or qn.getNet() is None:
+            return stages, f"chain {chain} stops at {inst.getName()} with no QN net"
+        net = qn.getNet()
+
+
 def check_tile_chains(block):
     scan_flops = {inst.getName() for inst in block.getInsts() if is_scan_flop(inst.getMaster())}
     on_chain = set()
     lengths = []
     problems = []
     for chain in range(8):
-        start = block.findBTerm(f"scan_in[{chain}]")
-        if start is None or start.getNet() is None:
-            problems.append(f"scan_in[{chain}] missing or unconnected")
+        stages, problem = walk_chain(block, chain, on_chain, set())
+        if problem:
+            problems.append(problem)
             continue
-        net = start.getNet()
-        length = 0
-        while True:
-            sinks, outputs = chain_sinks(net, set())
-            if len(sinks) + len(outputs) != 1:
-                problems.append(f"chain {chain} forks or breaks after {length} flops "
-                                f"({len(sinks)} SI, ports {outputs[:2]})")
-                break
-            if outputs:
-                if outputs[0] != f"scan_out[{chain}]":
-                    problems.append(f"chain {chain} ends at {outputs[0]}")
-                break
-            flop = sinks[0]
-            if flop.getName() in on_chain:
-                problems.append(f"chain {chain} meets {flop.getName()} a second time")
-                break
-            on_chain.add(flop.getName())
-            length += 1
-            qn = flop.findITerm("QN")
-            if qn is None or qn.getNet() is None:
-                problems.append(f"chain {chain} stops at {flop.getName()} with no QN net")
-                break
-            net = qn.getNet()
-        lengths.append(length)
+        if any(isinstance(stage, tuple) for stage in stages):
+            problems.append(f"chain {chain} passes a macro")
+        lengths.append(len(stages))
     missing = scan_flops - on_chain
     if missing:
         problems.append(f"{len(missing)} scan flops on no chain, e.g. {sorted(missing)[:2]}")
@@ -364,6 +387,32 @@ def check_scan_enable(block, port):
 # TOP
 TOP_SOUTH = re.compile(r"^(apb_p\w+(\[\d+\])?|core_clk|apb_clk|core_rst_n|apb_rst_n|scan_en|test_mode"
                        r"|scan_in\[\d+\]|scan_out\[\d+\])$")
+
+
+TILE_ROW = [f"u_tile_{k}" for k in range(8)]
+TOP_CHAINS = 9
+
+
+# The clock port of a flop is found back through clock gates and buffers.
+def clock_port(iterm, cache):
+    net = iterm.getNet()
+    if net is None:
+        return None
+    key = net.getName()
+    if key not in cache:
+        cache[key] = None
+        ports = [b.getName() for b in net.getBTerms() if b.getIoType() == "INPUT"]
+        drivers = [i for i in net.getITerms() if i.isOutputSignal()]
+        if ports and not drivers:
+            cache[key] = ports[0]
+        elif len(drivers) == 1:
+            gate = drivers[0].getInst()
+            name = gate.getMaster().getName()
+            source = gate.findITerm("CLK") if name.startswith("ICG") else \
+                gate.findITerm("A") if name.startswith(("BUF", "INV", "HB")) else None
+            if source is not None:
+                cache[key] = clock_port(source, cache)
+    return cache[key]
 
 
 def covered(region, boxes):
@@ -490,10 +539,92 @@ def check_top(db, settings):
     check_scan_flops("scan_flops", block, ("u_core_reset_sync", "u_apb_reset_sync"), 4)
 
     # CHAINS
-    # The top flow does not stitch chains 0 to 8 yet, so they are reported as not checked and the verdict
-    # says so.
-    print("NOT CHECKED  chains  the top flow stitches no chains yet")
-    return "chains not checked"
+    check_top_chains(block)
+    check_scan_enable(block, "scan_en")
+
+
+# Chains 0 to 7 run in core_clk from scan_in[j] through a west part of the top, segment j of u_tile_0 to u_tile_7
+# and an east part to scan_out[j]. Chain 8 holds the apb_clk flops and passes no tile. The flow cuts each side
+# into eighths, so the west parts differ by at most one flop and so do the east parts.
+def check_top_chains(block):
+    names = [f"scan_{side}[{chain}]" for side in ("in", "out") for chain in range(TOP_CHAINS)]
+    ports = {b.getName(): b.getIoType() for b in block.getBTerms() if re.match(r"scan_(in|out)\b", b.getName())}
+    wrong = [f"{name} missing" for name in names if name not in ports]
+    wrong += [f"{name} is {ports[name]}" for name in names if name in ports
+              and ports[name] != ("INPUT" if name.startswith("scan_in") else "OUTPUT")]
+    wrong += [f"unexpected {name}" for name in sorted(set(ports) - set(names))]
+    report("chain_ports", not wrong, "scan_in[8:0] and scan_out[8:0]" if not wrong else "; ".join(wrong[:3]))
+
+    scan_flops = {inst.getName() for inst in block.getInsts() if is_scan_flop(inst.getMaster())}
+    on_chain = set()
+    tile_pins = set()
+    walks = {}
+    problems = []
+    for chain in range(TOP_CHAINS):
+        stages, problem = walk_chain(block, chain, on_chain, tile_pins)
+        if problem:
+            problems.append(problem)
+        else:
+            walks[chain] = stages
+    missing = scan_flops - on_chain
+    if missing:
+        problems.append(f"{len(missing)} scan flops on no chain, e.g. {sorted(missing)[:2]}")
+    report("chains", not problems and bool(scan_flops),
+           f"{TOP_CHAINS} chains from scan_in[j] to scan_out[j], {len(on_chain)} of {len(scan_flops)} scan flops"
+           if not problems else "; ".join(problems[:3]))
+
+    # tile segments
+    untraced = [chain for chain in range(TOP_CHAINS) if chain not in walks]
+    order_problems = [f"chain {chain} not traced" for chain in untraced]
+    parts = {}
+    for chain, stages in walks.items():
+        tiles = [stage for stage in stages if isinstance(stage, tuple)]
+        counts = [0]
+        for stage in stages:
+            if isinstance(stage, tuple):
+                counts.append(0)
+            else:
+                counts[-1] += 1
+        expected = [(name, chain) for name in TILE_ROW] if chain < 8 else []
+        if tiles != expected:
+            step = next(k for k in range(max(len(tiles), len(expected))) if tiles[k:k + 1] != expected[k:k + 1])
+            found = "{} scan_in[{}]".format(*tiles[step]) if step < len(tiles) else "no tile"
+            wanted = "{} scan_in[{}]".format(*expected[step]) if step < len(expected) else "no tile"
+            order_problems.append(f"chain {chain} passes {found} as tile {step}, {wanted} expected")
+        elif any(counts[1:-1]):
+            order_problems.append(f"chain {chain} holds {sum(counts[1:-1])} flops between tiles")
+        parts[chain] = counts
+    report("chain_tiles", not order_problems,
+           "chains 0 to 7 through segment j of u_tile_0 to u_tile_7 in order, 8 tiles each, chain 8 no tile"
+           if not order_problems else "; ".join(order_problems[:3]))
+
+    # top-side lengths
+    through = [chain for chain in range(8) if chain in parts and len(parts[chain]) == 9]
+    west = [parts[chain][0] for chain in through]
+    east = [parts[chain][-1] for chain in through]
+    apb = parts.get(8, [])
+    balanced = len(through) == 8 and max(west) - min(west) <= 1 and max(east) - min(east) <= 1 and len(apb) == 1
+    report("chain_lengths", balanced,
+           f"west parts {min(west)} to {max(west)}, east parts {min(east)} to {max(east)}, chain 8 {apb[0]} flops"
+           if balanced else f"chains {through} traced through 8 tiles, west parts {west}, east parts {east}, "
+                            f"chain 8 parts {apb}")
+    for chain in sorted(parts):
+        counts = parts[chain]
+        if len(counts) > 1:
+            print(f"      chain {chain}  {counts[0]} flops west, {len(counts) - 1} tiles, {counts[-1]} flops east")
+        else:
+            print(f"      chain {chain}  {counts[0]} flops, no tile")
+
+    # clock domains
+    cache = {}
+    mixed = [f"chain {chain} not traced" for chain in untraced]
+    for chain, stages in walks.items():
+        clocks = {clock_port(stage.findITerm("CLK"), cache) for stage in stages if not isinstance(stage, tuple)}
+        expected = "core_clk" if chain < 8 else "apb_clk"
+        if clocks - {expected}:
+            mixed.append(f"chain {chain} holds flops of {sorted(str(clock) for clock in clocks - {expected})}")
+    report("chain_clocks", not mixed, "chains 0 to 7 in core_clk, chain 8 in apb_clk" if not mixed
+           else "; ".join(mixed[:3]))
 
 
 # MAIN
@@ -510,7 +641,6 @@ platform = os.path.join(os.path.dirname(flow_dir.rstrip("/")), "platform.tcl")
 if os.path.isfile(platform):
     settings.insert(0, platform)
 
-note = None
 db = read_block(args.database)
 if not settings:
     report("flow_settings", False, f"no flow scripts in {flow_dir}")
@@ -521,10 +651,10 @@ if db is not None:
         if args.level == "olr_tile":
             check_tile(db, settings)
         else:
-            note = check_top(db, settings)
+            check_top(db, settings)
     except Exception as error:
         report("internal", False, f"{type(error).__name__}: {error}")
 
 passed = bool(results) and all(results)
-print(f"TARGETS {args.level} {'PASS' if passed else 'FAIL'}" + (f" ({note})" if passed and note else ""))
+print(f"TARGETS {args.level} {'PASS' if passed else 'FAIL'}")
 sys.exit(0 if passed else 1)
