@@ -446,7 +446,7 @@ the west end of the strip.
    * - top port registers (link input registers, list output register)
      - within 30 ps of their mean arrival
    * - SRAM clock pins
-     - 20 to 80 ps before the mean of their feeder flops
+     - 15 to 80 ps before the mean of their feeder flops
    * - top root to any flop
      - 595 ps, skew 100 ps across all tiles
    * - clock slew at the flops
@@ -460,8 +460,8 @@ The totals add up: 245 + 350 = 595 ps, and 20 ps between tile pins plus 80 ps in
   registers' own mean: in run 18 that reference is 389.2 ps at SS and the port registers' mean 426.4 ps, so the
   link input registers sit about 27 ps behind the reference and their hold is repaired at the top inputs.
 - The SRAM clock pins are sinks of the register tree on buffers of their own, each hung above a leaf, because a
-  pin's 25 fF would shift a leaf by about 30 ps. They lead the feeder flops that drive the SRAM inputs by 60 ps
-  at SS (nominal), and by 20 to 80 ps at every corner. The SRAM inputs have 50 ps of hold in the kit's Liberty
+  pin's 25 fF would shift a leaf by about 30 ps. They lead the feeder flops that drive the SRAM inputs by 45 ps
+  at SS (nominal), and by 15 to 80 ps at every corner. The SRAM inputs have 50 ps of hold in the kit's Liberty
   and had about 350 ps of setup slack at SS in run 19, so the lead takes the place of hold delay on every
   address, data and enable input, and the read paths gain it. The lead rests on the kit's typical-only SRAM
   model with the sign-off's 10% derate, so it is an estimate.

@@ -555,7 +555,7 @@ foreach {pins group_target} $facing {
 
 # SRAM CLOCK PINS
 # Each SRAM clock pin gets a buffer of its own, hung on the net that feeds the leaf buffer of the nearest
-# ungated register and sized so that the pin leads the feeder flops that drive the SRAM's inputs by 60 ps at SS.
+# ungated register and sized so that the pin leads the feeder flops that drive the SRAM's inputs by 45 ps at SS.
 # The kit's SRAM asks 50 ps of hold on every input, and its inputs had 350 ps of setup slack in run 19, so the
 # lead takes the place of about three hold buffers an input. A pin
 # hung on a leaf would add 25 fF to it and delay that leaf's flops by about 30 ps. A net counts as ungated only
@@ -585,7 +585,7 @@ foreach pin $register_pins {
     }
 }
 set ungated_leaves [lsort -unique $ungated_leaves]
-set sram_lead 60.0
+set sram_lead 45.0
 foreach inst $srams {
     set name [$inst getName]
     set feeders {}
@@ -618,10 +618,16 @@ foreach inst $srams {
     set sram_pin [get_pins $name/clk]
     set buffer [sta::sta_to_db_inst [get_cells ${name}_clock]]
 
-    # Where even the fastest size arrives late, the buffer moves one level up the tree and is sized again.
+    # Where even the fastest size arrives late, the buffer moves one level up the tree and is sized again, at
+    # most twice. A level whose net lies far from the SRAM arrives later for its wire, so the earliest level
+    # tried is kept: a trial that could climb four levels left the pins 90 ps after their feeders.
     set sram_target [expr {[arrival $feeders] - $sram_lead}]
-    for {set level 0} {$level < 4} {incr level} {
+    set best {}
+    for {set level 0} {$level < 3} {incr level} {
         size_for_arrival [get_cells ${name}_clock] $sram_pin $sram_target $buffer_cells
+        if {$best eq {} || [arrival $sram_pin] < [lindex $best 1]} {
+            set best [list $parent [arrival $sram_pin]]
+        }
         if {[arrival $sram_pin] < $sram_target + 5.0} break
         set driver [[$parent getFirstOutput] getInst]
         if {![string match BUF* [[$driver getMaster] getName]] || ![ungated [[$driver findITerm A] getNet]]} break
@@ -629,6 +635,13 @@ foreach inst $srams {
         [$buffer findITerm A] disconnect
         [$buffer findITerm A] connect $parent
         estimate_parasitics -placement
+    }
+    if {[lindex $best 0] ne $parent} {
+        set parent [lindex $best 0]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $parent
+        estimate_parasitics -placement
+        size_for_arrival [get_cells ${name}_clock] $sram_pin $sram_target $buffer_cells
     }
     incr delay_buffers [delay_to_target [get_cells ${name}_clock] $sram_pin $sram_target ${name}_clock_delay]
     puts [format "SRAM %s: clock pin at %.1f ps, %d feeder flops at %.1f ps, target %.1f ps" $name \
@@ -653,7 +666,7 @@ estimate_parasitics -placement
 # buffers and share little of the clock path. In run 14, 2,261 of the top's 5,268 hold buffers sat on scan
 # paths whose slack before repair was 0.0 ps on average, with 10.7 ps taken by the derates on the part of the
 # clock path that the two flops do not share. Each chain segment is reordered so that the flops of one leaf
-# follow each other.
+# follow each other, the latest clocked leaf first.
 source [file join [file dirname [info script]] scan_order.tcl]
 order_scan_by_leaf $block
 estimate_parasitics -placement
