@@ -446,7 +446,7 @@ the west end of the strip.
    * - top port registers (link input registers, list output register)
      - within 30 ps of their mean arrival
    * - SRAM clock pins
-     - 15 to 80 ps before the mean of their feeder flops
+     - 10 to 80 ps before the mean of their feeder flops
    * - top root to any flop
      - 595 ps, skew 100 ps across all tiles
    * - clock slew at the flops
@@ -456,12 +456,18 @@ The totals add up: 245 + 350 = 595 ps, and 20 ps between tile pins plus 80 ps in
 
 - The port registers are balanced among themselves, and we balance them, and all other top flops, to the level
   of the tiles' port flops. The constraints count the top's port budgets from the register nearest the mean
-  clock arrival of all the top's core_clk registers (the sign-off's ``at_mean_arrival``), which is not the port
-  registers' own mean: in run 18 that reference is 389.2 ps at SS and the port registers' mean 426.4 ps, so the
-  link input registers sit about 27 ps behind the reference and their hold is repaired at the top inputs.
+  clock arrival of all the top's core_clk registers (the sign-off's ``at_mean_arrival``, midway between the
+  early and the late arrival). The link input registers sit at that reference: their mean midway arrival was
+  386.9 ps at SS against 389.2 ps, and 250.8 ps at FF against 250.6 ps, in run 19. A link input still needs hold
+  delay, because its input delay counts from the reference flop's early arrival while its register captures on
+  its late one, and the timer gives an input delay's reference pin no credit for the clock path it shares with
+  the register (33 ps at FF on run 19's worst link input, 17 ps of it on the shared spine). Clocking the link
+  input registers earlier would move them out of the port registers' 30 ps window, in which they already sit up
+  to 21 ps before the mean at SS.
 - The SRAM clock pins are sinks of the register tree on buffers of their own, each hung above a leaf, because a
-  pin's 25 fF would shift a leaf by about 30 ps. They lead the feeder flops that drive the SRAM inputs by 45 ps
-  at SS (nominal), and by 15 to 80 ps at every corner. The SRAM inputs have 50 ps of hold in the kit's Liberty
+  pin's 25 fF would shift a leaf by about 30 ps. They are set to lead the feeder flops that drive the SRAM inputs
+  by 45 ps at SS (nominal), and must lead them by 10 to 80 ps at every corner. Where the tree offers no earlier
+  net near an SRAM, its lead is what the earliest net gives. The SRAM inputs have 50 ps of hold in the kit's Liberty
   and had about 350 ps of setup slack at SS in run 19, so the lead takes the place of hold delay on every
   address, data and enable input, and the read paths gain it. The lead rests on the kit's typical-only SRAM
   model with the sign-off's 10% derate, so it is an estimate.

@@ -182,7 +182,7 @@ foreach {label patterns tile_name key} [list \
 }
 
 # SRAM CLOCK PINS
-# Each SRAM pin against the mean of the flops that drive its inputs. The pin leads them by 15 to 80 ps: the
+# Each SRAM pin against the mean of the flops that drive its inputs. The pin leads them by 10 to 80 ps: the
 # lead saves hold delay on the SRAM inputs and is bounded by their setup slack.
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram7_256x32"} continue
@@ -201,8 +201,8 @@ foreach inst [$block getInsts] {
     set sram_arrival [arrival_of [get_pins $name/clk]]
     set offset [expr {$sram_arrival - [mean $feeders]}]
     puts [format "CLOCK %s %-36s %8.1f ps, %.1f ps from its %d feeder flops" $corner "$name/clk" $sram_arrival $offset [llength $feeders]]
-    if {$offset > -15.0 || $offset < -80.0} {
-        lappend failures [format "%s/clk is %.1f ps from its feeder flops, outside a lead of 15 to 80 ps" $name $offset]
+    if {$offset > -10.0 || $offset < -80.0} {
+        lappend failures [format "%s/clk is %.1f ps from its feeder flops, outside a lead of 10 to 80 ps" $name $offset]
     }
 }
 

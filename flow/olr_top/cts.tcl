@@ -666,7 +666,7 @@ estimate_parasitics -placement
 # buffers and share little of the clock path. In run 14, 2,261 of the top's 5,268 hold buffers sat on scan
 # paths whose slack before repair was 0.0 ps on average, with 10.7 ps taken by the derates on the part of the
 # clock path that the two flops do not share. Each chain segment is reordered so that the flops of one leaf
-# follow each other, the latest clocked leaf first.
+# follow each other.
 source [file join [file dirname [info script]] scan_order.tcl]
 order_scan_by_leaf $block
 estimate_parasitics -placement

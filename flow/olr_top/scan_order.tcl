@@ -108,20 +108,8 @@ proc leaf_of {inst} {
     return [expr {$driver eq {} ? "none" : [[$driver getInst] getName]}]
 }
 
-# Mean late clock arrival of a leaf's flops, as the session times them.
-proc leaf_arrival {members} {
-    set total 0.0
-    foreach inst $members {
-        set total [expr {$total + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
-    }
-    return [expr {$total / [llength $members]}]
-}
-
-# Reorders every chain segment so that the flops of one leaf clock buffer follow each other, leaves taken from
-# the latest clocked to the earliest, so that every hand-off between leaves launches no earlier than it
-# captures. In run 19, ordered nearest first, the 350 scan hold buffers of the tree stage sat on hand-offs whose
-# capture flop was clocked 5.5 ps after the launch flop on average, on top of 13.9 ps of derates. Returns the
-# number of flops in the segments, which must not change.
+# Reorders every chain segment so that the flops of one leaf clock buffer follow each other, leaves taken
+# nearest first. Returns the number of flops in the segments, which must not change.
 proc order_scan_by_leaf {block} {
     set heads {}
     set successor [dict create]
@@ -173,14 +161,21 @@ proc order_scan_by_leaf {block} {
         foreach inst $segment {
             dict lappend groups [leaf_of $inst] $inst
         }
-        set leaves {}
+        set entries {}
         dict for {leaf members} $groups {
-            lappend leaves [list $leaf [leaf_arrival $members]]
+            set x 0
+            set y 0
+            foreach inst $members {
+                lassign [location_of $inst] mx my
+                set x [expr {$x + $mx}]
+                set y [expr {$y + $my}]
+            }
+            lappend entries [list $leaf [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]]
         }
         set driver [net_driver $head_net]
         set here [expr {$driver eq {} ? [location_of $head] : [location_of [$driver getInst]]}]
         set order {}
-        foreach leaf [lmap entry [lsort -real -decreasing -index 1 $leaves] {lindex $entry 0}] {
+        foreach leaf [nearest_order $here $entries] {
             set members [lmap inst [dict get $groups $leaf] {list $inst [location_of $inst]}]
             foreach inst [nearest_order $here $members] {
                 lappend order $inst
