@@ -1,17 +1,17 @@
 name,figure,value
 olr_tile,bench_tile_latency_cycles,4
-olr_tile,cell_area_um2,3128.14
+olr_tile,cell_area_um2,2934.22
 olr_tile,core_area_um2,5262.8
 olr_tile,die_area_um2,5601.05
 olr_tile,excepted_endpoints,0
 olr_tile,exceptions,2
-olr_tile,hold_slack_ns,0.006671
+olr_tile,hold_slack_ns,0.006071
 olr_tile,period_ns,1
-olr_tile,power_mw,2.98061
-olr_tile,setup_slack_ns,0.077435
+olr_tile,power_mw,2.18014
+olr_tile,setup_slack_ns,0.079559
 olr_tile,synth_cells,21858
 olr_tile,timed_endpoints,8808
-olr_tile,wire_length_um,135040
+olr_tile,wire_length_um,116272
 olr_top,bench_crossing_interval_cycles,25
 olr_top,bench_latency_cycles,43
 olr_top,cell_area_um2,4242.97
