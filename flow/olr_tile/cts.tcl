@@ -198,8 +198,9 @@ balance [list $e0_gate $e3_gate] [dict create $e0_gate $e0_target $e3_gate $e3_t
 
 # E3 DELAY CELLS
 # The delay cells are mostly of the fast flavour, whose delay grows least from FF to SS, and one cell on a
-# clock net does not crowd the pins. Routed clock wires are faster than this estimate, and on the last routed
-# tile the lead read here lost 5.9 ps at SS and 1.8 ps at FF after extraction, so those amounts are taken off. The
+# clock net does not crowd the pins. The lead read here moves after extraction by an amount that depends on the
+# layout: release 1.0's tile lost 5.9 ps at SS and 1.8 ps at FF, and run 21's, with one delay cell per hold
+# repair, kept it at SS (23.2 ps, over the window) and gained 1.1 ps at FF. Run 21's amounts are applied. The
 # pair with the most room inside the 10 to 20 ps window at both corners is kept. As in the sizing, each trial
 # is read as a change against the present pair.
 set delay_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_L
@@ -224,8 +225,8 @@ set fast_now [fast_arrival $e3_pins]
 set best {}
 foreach trial $trials {
     lassign $trial first second slow fast
-    set slow [expr {$e3_slow + $slow - $slow_now - $e0_slow - 5.9}]
-    set fast [expr {$e3_fast + $fast - $fast_now - $e0_fast - 1.8}]
+    set slow [expr {$e3_slow + $slow - $slow_now - $e0_slow}]
+    set fast [expr {$e3_fast + $fast - $fast_now - $e0_fast + 1.1}]
     set room [tcl::mathfunc::min [expr {$slow - 10}] [expr {20 - $slow}] [expr {$fast - 10}] [expr {20 - $fast}]]
     if {$best eq {} || $room > [lindex $best 2]} {
         set best [list $first $second $room $slow $fast]
