@@ -78,6 +78,96 @@ if {[llength $unpowered]} {
     error "[llength $unpowered] instances have an unconnected supply pin, among them [lrange $unpowered 0 4]"
 }
 
+# LINK PINS
+# The west SRAM column's M6 straps begin 1.3 um from the die edge and take every other 0.54 um of M6 across the
+# column, and the link inputs enter on M6 at that edge. A pin that faces a strap has no room to leave its track:
+# in run 21, 92 of the 136 link pins did, and detailed routing stopped with 2 violations there after 58 passes.
+# The pins move, in their order, to M6 tracks clear of the straps and two tracks apart, as near their placed
+# heights as the clear tracks allow.
+set m6 [[ord::get_db_tech] findLayer M6]
+set clearance [expr {[$m6 getSpacing] + [$m6 getWidth] / 2}]
+set edge_straps {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
+            if {[$box xMin] > [ord::microns_to_dbu 3.0]} continue
+            lappend edge_straps [list [$box yMin] [$box yMax]]
+        }
+    }
+}
+if {[llength $edge_straps] == 0} {
+    error "no M6 supply strap near the west edge"
+}
+
+proc strap_clear {y straps clearance} {
+    foreach strap $straps {
+        if {$y + $clearance > [lindex $strap 0] && $y - $clearance < [lindex $strap 1]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set link_pins {}
+foreach bterm [$block getBTerms] {
+    if {![string match in_* [$bterm getName]]} continue
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    lappend link_pins [list [$bterm getName] [expr {([$box yMin] + [$box yMax]) / 2}] \
+        [ord::dbu_to_microns [$box getDX]] [ord::dbu_to_microns [$box getDY]] [[$box getTechLayer] getName]]
+}
+set link_pins [lsort -integer -index 1 $link_pins]
+set low [tcl::mathfunc::min {*}[lmap strap $edge_straps {lindex $strap 0}]]
+set high [tcl::mathfunc::max {*}[lmap strap $edge_straps {lindex $strap 1}]]
+set tracks [[$block findTrackGrid $m6] getGridY]
+set separation [expr {2 * ([lindex $tracks 1] - [lindex $tracks 0])}]
+set clear_tracks {}
+foreach y $tracks {
+    if {$y < $low || $y > $high || ![strap_clear $y $edge_straps $clearance]} continue
+    if {[llength $clear_tracks] == 0 || $y - [lindex $clear_tracks end] >= $separation} {
+        lappend clear_tracks $y
+    }
+}
+if {[llength $clear_tracks] < [llength $link_pins]} {
+    error "[llength $clear_tracks] clear M6 tracks for [llength $link_pins] link pins"
+}
+
+# The window of clear tracks whose mean lies nearest the pins' mean.
+set pin_mean [expr {[tcl::mathop::+ {*}[lmap pin $link_pins {lindex $pin 1}]] / double([llength $link_pins])}]
+set count [llength $link_pins]
+set best {}
+for {set start 0} {$start + $count <= [llength $clear_tracks]} {incr start} {
+    set window [lrange $clear_tracks $start [expr {$start + $count - 1}]]
+    set distance [expr {abs([tcl::mathop::+ {*}$window] / double($count) - $pin_mean)}]
+    if {$best eq {} || $distance < [lindex $best 1]} {
+        set best [list $start $distance]
+    }
+}
+set moved 0
+foreach pin $link_pins y [lrange $clear_tracks [lindex $best 0] [expr {[lindex $best 0] + $count - 1}]] {
+    lassign $pin name old_y width height layer
+    if {$layer ne "M6"} {
+        error "$name is on $layer, not M6"
+    }
+    if {$y != $old_y} {
+        place_pin -pin_name $name -layer M6 -location [list [expr {$width / 2}] [ord::dbu_to_microns $y]] \
+            -pin_size [list $width $height]
+        incr moved
+    }
+}
+set blocked 0
+foreach bterm [$block getBTerms] {
+    if {![string match in_* [$bterm getName]]} continue
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    if {![strap_clear [expr {([$box yMin] + [$box yMax]) / 2}] $edge_straps $clearance]} {
+        incr blocked
+    }
+}
+if {$blocked} {
+    error "$blocked link pins still face an M6 strap"
+}
+puts "Link pins: $moved of $count moved to M6 tracks clear of the west SRAM column's straps"
+
 # M9 FEED POINTS
 set stream [open $build/reports/m9_straps.csv w]
 puts $stream "net,x_um,width_um,y_low_um,y_high_um"
