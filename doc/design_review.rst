@@ -217,7 +217,8 @@ release.
      - Output minimum delay -35 ps and input minimum delay 0 ps in the tile's constraints and its sign-off
        budgets. The tile's own sign-off holds every output to the 43 ps, and the top's clock report holds the
        pins to 20 ps.
-     - the tile's sign-off and the top's clock report in run 22, and flat timing of run 22, every boundary pin in func and shift at SS and FF
+     - the tile's sign-off in run 22 (output and input hold at SS and FF, func and shift). The top's clock
+       report and flat timing have not yet run on a release 1.1 top, whose routing failed in run 21.
    * - R2
      - Assembler to tile 0, FF, func (``casc_in*``) and shift (``scan_in*`` and ``cfg_in_*`` from the top's west
        logic). With the assembler allowed 15 ps before tile 0's port flops and 19 ps of OCV, its clock-to-output
@@ -225,20 +226,20 @@ release.
      - medium
      - The top times the whole path through tile 0's FF view and repairs its own side. The delay cells this
        takes are counted among the top's hold buffers (tile-facing class).
-     - the top's sign-off in run 22 (hold at FF in func and shift through the tile views) and flat timing of run 22
+     - not yet covered: the release 1.1 top has not been routed (run 21)
    * - R3
      - Tile 7 to the compaction register, FF. With tile 7's outputs at the 43 ps floor and the compaction
        register up to 15 ps after the E3 level, the margin falls to about 0 less the flop's hold time.
      - medium
      - Unchanged by this release, since the tile's outputs keep their own clock-to-output. The top's sign-off
        times the path through tile 7's view, and flat timing times it on the real tile.
-     - the top's sign-off and flat timing in run 22
+     - not yet covered: the release 1.1 top has not been routed (run 21)
    * - R4
      - ``rst_n`` is driven by a top register under each tile, which no output contract covered, and the tile
        input now brings 8 ps instead of 40.
      - low
      - The reset registers are timed by the top against each tile's view and repaired at the top.
-     - the top's sign-off and flat timing in run 22
+     - not yet covered: the release 1.1 top has not been routed (run 21)
    * - R5
      - The OCV term rested on an unstated "380 ps of unshared clock". Read as 236 ps a side, the margin is -0.7
        ps.
@@ -259,7 +260,7 @@ release.
      - medium
      - The tile is rebuilt on the split and the top, flat timing and the model comparison are run again on its
        views.
-     - run 22, ``make signoff`` on a clean clone, with flat timing and the model comparison on the new views
+     - the tile only (run 22). Flat timing and the model comparison wait for a routed release 1.1 top.
    * - R8
      - The SRAM clock pins lead their feeder flops by 45 ps at SS. A lead larger than an SRAM input's setup slack
        at SS (about 350 ps in run 19) would break setup on the writes, and a pin hung high in the tree far from
@@ -267,7 +268,8 @@ release.
      - medium
      - The buffer climbs at most two levels and keeps the earliest level tried. The top's clock report holds
        every SRAM pin to a lead of 10 to 80 ps at SS, TT and FF.
-     - the top's clock report and sign-off in run 22
+     - run 21's tree stage: 25.9 to 44.0 ps at SS (nominal). The clock report waits for a routed release 1.1
+       top.
 
 Checks that found no fault
 --------------------------

@@ -19,6 +19,11 @@ The views of release 1.0 come from run 19, ``make signoff`` on a clean clone of 
 (``runs/19-make-signoff-closing.rst``); ``make views`` on that build wrote 22 files. Run 19 repeated run 18's
 databases, so the figures below, which name run 18, hold for it unchanged.
 
+Release 1.1 changes the tile's port budgets and the hold contract between neighbours (below), and the tile
+built on them is signed off (run 22), but no release 1.1 top has been routed yet, so no release 1.1 views are
+delivered. Release 1.0's tile views were written with the earlier budgets (inputs -32 to 525 ps, outputs 0 to
+525 ps), and a top built on them keeps release 1.0's contract.
+
 ================================ ==========================================================================
 file in build/views              content
 ================================ ==========================================================================
@@ -103,8 +108,11 @@ measured from the tile's own pins (0.13% on VDD and 0.15% on VSS, run 18), and 1
 points listed in the top's sign-off configuration (1.15% on VDD and 1.20% on VSS, run 18). The worst top drop sits at a clock buffer of the west cluster. Power on the workload at
 TT is 2.98 mW a tile and 53.65 mW for the top with its tiles and SRAMs (run 18).
 
-Each SRAM is taken at 3 mW, an estimate on the kit's typical-only abstract model, and the SRAM timing figures
-(the SRAM clock pins within 11 ps of their feeder flops, the SRAM input hold buffers) rest on the same model.
+Release 1.0's top power counted each SRAM twice, with the internal and leakage power of the kit's abstract
+model (about 2.9 mW an SRAM on the workload) and the planned 3 mW on top of it; counted once, from its Liberty,
+release 1.0's top takes 41.65 mW (run 19's build, the sign-off's power check with release 1.1's settings). Either
+way the SRAM power is an estimate on the kit's typical-only model, and so are the SRAM timing figures (the SRAM
+clock pins within 11 ps of their feeder flops in release 1.0, the SRAM input hold buffers).
 
 Clocks and modes
 ----------------

@@ -631,7 +631,9 @@ flops, the class selects, clock gates and buffers. The first synthesis measured 
 13,763 at SAT = 15 before scan (run 01 of the run records), and the placed tile with scan flops and placement
 buffers has 22,441 cells and 2,833 um2 (run 02). SAT = 31 comes nearest to the plan, so it stays. With the clock
 tree, hold buffers and repair the routed tile has 26,392 cells and 3,162 um2 (run 11, repeated by run 18), so we
-correct the planned tile size to about 26,400 cells.
+corrected the planned tile size to about 26,400 cells for release 1.0. Release 1.1's hold split and delay cells
+take it to 23,482 cells and 2,934 um2 of cells (run 22), and we correct the planned tile size to about 23,500
+cells.
 
 The top's flops:
 

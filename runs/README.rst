@@ -29,6 +29,11 @@ run  level      commit      stage reached    WNS ps     TNS ps      hold ps    o
 17   olr_top    548b395     GDS, sign-off    +103.2     0           +2.3       0         0      4,243      17-top-clock-scan-order
 18   both       17c5079     make signoff     +105.4     0           +2.9       0         0      4,243      18-make-signoff-clean-clone
 19   both       c3cbca4     make signoff     +105.4     0           +2.9       0         0      4,243      19-make-signoff-closing
+20   olr_tile   9cb7060     clock tree       +87.0      0           +4.8       --        --     2,954.7    20-tile-hold-split
+21a  olr_tile   be08c1a     GDS, sign-off    +79.6      0           +6.1       0         0      2,934.2    21-release-1.1-first-pass
+21b  olr_top    f3604cd     detailed route   +6.7       0           -3.2       0         2      --         21-release-1.1-first-pass
+22   both       afcddda     tile sign-off    +79.6      0           +6.1       0         0      2,934.2    22-closing-attempts
+23   both       f2285c6     tile tree        --         --          --         --        --     --         22-closing-attempts
 ===  =========  ==========  ===============  =========  ==========  =========  ========  =====  =========  ===============
 
 Area is the standard-cell area without taps and fill (the tile's row 01 is before scan insertion). Run 13 ran
@@ -40,3 +45,10 @@ stage and routing of commit 1519c4e, ECO stage of 548b395 (its area is the sign-
 ``make signoff`` in one invocation on a clean clone; it stopped only at the top's clock report at TT, for a missing
 make prerequisite (the slacks and area are the top's). Run 19, the closing run, is ``make signoff`` on a clean
 clone of the fixed commit: it ran to its end with every check passing and repeated run 18's databases.
+
+Run 20 judged the tile's new hold split at the tree stage, first with BUFx2 hold repair (20a), then with the
+kit's delay cells (20b, the row). Run 21 is ``make signoff`` on a clean clone of be08c1a; its tile is the row 21a,
+and its top, taken again from the tree stage on f3604cd after two stopped trials, failed detailed routing with
+2 violations left (21b: WNS and hold at global route after repair). Run 22 is ``make signoff`` on a clean clone
+of afcddda, whose tile signed off and whose top was stopped in the tree stage. Run 23 was stopped in the tile's
+routing once its tree stage showed the same E3 delay cells as before.
