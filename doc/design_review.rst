@@ -218,7 +218,7 @@ release.
        budgets. The tile's own sign-off holds every output to the 43 ps, and the top's clock report holds the
        pins to 20 ps.
      - the tile's sign-off in run 22 (output and input hold at SS and FF, func and shift). The top's clock
-       report and flat timing have not yet run on a release 1.1 top, whose routing failed in run 21.
+       report and flat timing have not yet run on a release 1.1 top, none of which is finished yet (runs 21 and 25).
    * - R2
      - Assembler to tile 0, FF, func (``casc_in*``) and shift (``scan_in*`` and ``cfg_in_*`` from the top's west
        logic). With the assembler allowed 15 ps before tile 0's port flops and 19 ps of OCV, its clock-to-output
@@ -226,20 +226,20 @@ release.
      - medium
      - The top times the whole path through tile 0's FF view and repairs its own side. The delay cells this
        takes are counted among the top's hold buffers (tile-facing class).
-     - not yet covered: the release 1.1 top has not been routed (run 21)
+     - not yet covered: no release 1.1 top is finished (runs 21 and 25)
    * - R3
      - Tile 7 to the compaction register, FF. With tile 7's outputs at the 43 ps floor and the compaction
        register up to 15 ps after the E3 level, the margin falls to about 0 less the flop's hold time.
      - medium
      - Unchanged by this release, since the tile's outputs keep their own clock-to-output. The top's sign-off
        times the path through tile 7's view, and flat timing times it on the real tile.
-     - not yet covered: the release 1.1 top has not been routed (run 21)
+     - not yet covered: no release 1.1 top is finished (runs 21 and 25)
    * - R4
      - ``rst_n`` is driven by a top register under each tile, which no output contract covered, and the tile
        input now brings 8 ps instead of 40.
      - low
      - The reset registers are timed by the top against each tile's view and repaired at the top.
-     - not yet covered: the release 1.1 top has not been routed (run 21)
+     - not yet covered: no release 1.1 top is finished (runs 21 and 25)
    * - R5
      - The OCV term rested on an unstated "380 ps of unshared clock". Read as 236 ps a side, the margin is -0.7
        ps.

@@ -91,7 +91,8 @@ height, placed without regard to the straps, so a pin that faces a strap must le
 Release 1.0's tail (one M6 spacing violation from pass 9 to 32, place unsaved) most likely had the same cause.
 Commit 5d37ad4 moves the link pins, in order, onto M6 tracks clear of the straps once the grid is built
 (``flow/olr_top/pdn.tcl``): on run 21's floorplan all 136 moved, to heights 38.9 to 76.5 um, and none faces a
-strap; with the move left out the stage stops on "92 link pins still face an M6 strap".
+strap; with the move left out the stage stops on "92 link pins still face an M6 strap". Run 25 routed the top
+with the moved pins clean in eight passes (runs/23-top-link-pins.rst).
 
 Tile clock report
 -----------------

@@ -34,6 +34,8 @@ run  level      commit      stage reached    WNS ps     TNS ps      hold ps    o
 21b  olr_top    f3604cd     detailed route   +6.7       0           -3.2       0         2      --         21-release-1.1-first-pass
 22   both       afcddda     tile sign-off    +79.6      0           +6.1       0         0      2,934.2    22-closing-attempts
 23   both       f2285c6     tile tree        --         --          --         --        --     --         22-closing-attempts
+24   olr_tile   --          clock tree       --         --          --         --        --     --         22-closing-attempts
+25   olr_top    5d37ad4     ECO (stopped)    +107.9     0           -13.6      0         0      --         23-top-link-pins
 ===  =========  ==========  ===============  =========  ==========  =========  ========  =====  =========  ===============
 
 Area is the standard-cell area without taps and fill (the tile's row 01 is before scan insertion). Run 13 ran
@@ -51,4 +53,6 @@ kit's delay cells (20b, the row). Run 21 is ``make signoff`` on a clean clone of
 and its top, taken again from the tree stage on f3604cd after two stopped trials, failed detailed routing with
 2 violations left (21b: WNS and hold at global route after repair). Run 22 is ``make signoff`` on a clean clone
 of afcddda, whose tile signed off and whose top was stopped in the tree stage. Run 23 was stopped in the tile's
-routing once its tree stage showed the same E3 delay cells as before.
+routing once its tree stage showed the same E3 delay cells as before. Run 24 was an uncommitted tree-stage trial of the tile's E3 delay cells, stopped and not kept. Run 25 took the top of
+5d37ad4 with run 21's tile through detailed routing (clean) into the ECO stage, whose reroute had not finished
+when the session ended (slack and hold extracted before the ECO stage).
