@@ -125,16 +125,18 @@ set e3_pins [lmap pin $flop_pins {expr {[clock_group $pin] eq "E3" ? $pin : [con
 set e3_gate [get_full_name [get_cells -of_objects [get_pins u_gate_e3*/CLK]]]
 set e0_gate [get_full_name [get_cells -of_objects [get_pins u_gate_e0*/CLK]]]
 
-# Two cells in series ahead of the E3 gate, so that the lead can be set in finer steps.
-set e3_delay {}
-foreach name {e3_clock_delay e3_clock_delay_first} {
-    set pin [clock_input [get_cells [expr {$e3_delay eq {} ? $e3_gate : [lindex $e3_delay 0]}]]]
+# One delay cell ahead of the E3 gate sets the lead, and a second one goes in front of it only where no single
+# cell gives a lead inside the window (see E3 DELAY CELLS below).
+proc add_e3_delay {name} {
+    set pin [clock_input [get_cells [expr {$::e3_delay eq {} ? $::e3_gate : [lindex $::e3_delay 0]}]]]
     set location [[sta::sta_to_db_pin $pin] getAvgXY]
     insert_buffer -net [get_nets -of_objects $pin] -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_L \
         -buffer_name $name -net_name ${name}_net \
         -location [list [ord::dbu_to_microns [lindex $location 1]] [ord::dbu_to_microns [lindex $location 2]]]
-    set e3_delay [linsert $e3_delay 0 [get_full_name [driver_of $pin]]]
+    set ::e3_delay [linsert $::e3_delay 0 [get_full_name [driver_of $pin]]]
 }
+set e3_delay {}
+add_e3_delay e3_clock_delay
 
 # SIZING
 # A size change re-estimates only the nets of the changed cell, and those come out a few ps faster than in a
@@ -200,42 +202,63 @@ balance [list $e0_gate $e3_gate] [dict create $e0_gate $e0_target $e3_gate $e3_t
 # The delay cells are mostly of the fast flavour, whose delay grows least from FF to SS, and one cell on a
 # clock net does not crowd the pins. The lead read here moves after extraction by an amount that depends on the
 # layout: release 1.0's tile lost 5.9 ps at SS and 1.8 ps at FF, and run 21's, with one delay cell per hold
-# repair, kept it at SS (23.2 ps, over the window) and gained 1.1 ps at FF. Run 21's amounts are applied. The
-# pair with the most room inside the 10 to 20 ps window at both corners is kept. As in the sizing, each trial
-# is read as a change against the present pair.
+# repair, kept it at SS and gained 1.1 ps at FF; run 21's amounts are applied. Run 21 had two cells in series,
+# and even its fastest pair (two BUFx6f_SL) led by 23.2 ps at SS, over the 20 ps of the window. So one cell
+# is tried first, in each size, and a second goes in front of it only where no single cell lands inside the
+# window at both corners; the choice with the most room inside the 10 to 20 ps window at both corners is kept.
+# As in the sizing, each trial is read as a change against the present cells.
 set delay_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_L
-    BUFx4_ASAP7_75t_L}
-set e0_slow [slow_arrival $e0_pins]
-set e0_fast [fast_arrival $e0_pins]
-set e3_slow [slow_arrival $e3_pins]
-set e3_fast [fast_arrival $e3_pins]
-set trials {}
-foreach first $delay_cells {
-    foreach second $delay_cells {
-        replace_cell [get_cells [lindex $e3_delay 0]] $first
-        replace_cell [get_cells [lindex $e3_delay 1]] $second
-        lappend trials [list $first $second [slow_arrival $e3_pins] [fast_arrival $e3_pins]]
+    BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set extraction_shift {SS 0.0 FF 1.1}
+proc delay_trials {choices} {
+    set e0_slow [slow_arrival $::e0_pins]
+    set e0_fast [fast_arrival $::e0_pins]
+    set e3_slow [slow_arrival $::e3_pins]
+    set e3_fast [fast_arrival $::e3_pins]
+    set trials {}
+    foreach choice $choices {
+        foreach name $::e3_delay cell $choice {
+            replace_cell [get_cells $name] $cell
+        }
+        lappend trials [list $choice [slow_arrival $::e3_pins] [fast_arrival $::e3_pins]]
     }
-}
-foreach name $e3_delay {
-    replace_cell [get_cells $name] BUFx2_ASAP7_75t_L
-}
-set slow_now [slow_arrival $e3_pins]
-set fast_now [fast_arrival $e3_pins]
-set best {}
-foreach trial $trials {
-    lassign $trial first second slow fast
-    set slow [expr {$e3_slow + $slow - $slow_now - $e0_slow}]
-    set fast [expr {$e3_fast + $fast - $fast_now - $e0_fast + 1.1}]
-    set room [tcl::mathfunc::min [expr {$slow - 10}] [expr {20 - $slow}] [expr {$fast - 10}] [expr {20 - $fast}]]
-    if {$best eq {} || $room > [lindex $best 2]} {
-        set best [list $first $second $room $slow $fast]
+    foreach name $::e3_delay {
+        replace_cell [get_cells $name] BUFx2_ASAP7_75t_L
     }
+    set slow_now [slow_arrival $::e3_pins]
+    set fast_now [fast_arrival $::e3_pins]
+    set best {}
+    foreach trial $trials {
+        lassign $trial choice slow fast
+        set slow [expr {$e3_slow + $slow - $slow_now - $e0_slow + [dict get $::extraction_shift SS]}]
+        set fast [expr {$e3_fast + $fast - $fast_now - $e0_fast + [dict get $::extraction_shift FF]}]
+        set room [tcl::mathfunc::min [expr {$slow - 10}] [expr {20 - $slow}] [expr {$fast - 10}] [expr {20 - $fast}]]
+        if {$best eq {} || $room > [lindex $best 1]} {
+            set best [list $choice $room $slow $fast]
+        }
+    }
+    return $best
 }
-replace_cell [get_cells [lindex $e3_delay 0]] [lindex $best 0]
-replace_cell [get_cells [lindex $e3_delay 1]] [lindex $best 1]
-puts [format "E3 delay cells %s and %s: expected lead %.1f ps at SS and %.1f ps at FF after extraction" \
-    {*}[lreplace $best 2 2]]
+estimate_parasitics -placement
+set best [delay_trials [lmap cell $delay_cells {list $cell}]]
+puts [format "E3 delay, one cell %s: expected lead %.1f ps at SS and %.1f ps at FF after extraction" \
+    [lindex $best 0] {*}[lrange $best 2 3]]
+if {[lindex $best 1] < 0.0} {
+    add_e3_delay e3_clock_delay_first
+    estimate_parasitics -placement
+    set pairs {}
+    foreach first $delay_cells {
+        foreach second $delay_cells {
+            lappend pairs [list $first $second]
+        }
+    }
+    set best [delay_trials $pairs]
+}
+foreach name $e3_delay cell [lindex $best 0] {
+    replace_cell [get_cells $name] $cell
+}
+puts [format "E3 delay cells %s: expected lead %.1f ps at SS and %.1f ps at FF after extraction" \
+    [join [lindex $best 0] " and "] {*}[lrange $best 2 3]]
 estimate_parasitics -placement
 puts [format "Lead before extraction: %.1f ps at SS, %.1f ps at FF" [expr {[slow_arrival $e3_pins] - [slow_arrival $e0_pins]}] \
     [expr {[fast_arrival $e3_pins] - [fast_arrival $e0_pins]}]]

@@ -521,6 +521,94 @@ set facing [list \
     [register_group {u_compact.word*}] \
     [expr {[arrival $last_pin] + [dict get $tile_insertion e3_mean]}]]
 set gate_cells {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+
+# Each facing register sits on a leaf that holds no register of the other set, and one level below the tree's
+# branch buffers. In run 25 one leaf of the west cluster drove the assembler's casc_valid register and the chain
+# controller's output registers together with u_compact.word_update_reg, which faces tile 7's E3: sized for the
+# later E3 target, it left the assembler registers 24.7 ps late after extraction. And u_compact.word_valid_reg
+# hung straight on a branch buffer of the east cluster beside nine leaf buffers, and came out 17.5 ps early.
+# So the registers of the smaller set on a shared leaf move to a new leaf beside it, on the leaf's input net
+# (below a clock gate, which must stay above them, on the gate's output net), and facing registers on a net that
+# also drives clock cells move to a new leaf on that net. The sizing below then sets each new leaf.
+# A branch net is one that the tree builder drives from a buffer above its leaves (clkbuf_ without leaf_ in
+# its name), or any net that also feeds clock buffers, gates, tiles or SRAMs, where the driver is not a leaf.
+# A leaf that feeds a clock gate's delay cells besides its flops stays a leaf.
+proc on_branch_net {net} {
+    set driver [get_full_name [driver_of [lindex [get_pins -of_objects $net -filter "direction == input"] 0]]]
+    if {[string match clkbuf_leaf_* $driver]} {
+        return 0
+    }
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set master [get_property [get_cells -of_objects $load] ref_name]
+        if {[regexp {^(BUF|HB|ICG)} $master] || [string match fakeram* $master] || $master eq "olr_tile"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc move_to_new_leaf {pins master input name} {
+    set total_x 0.0
+    set total_y 0.0
+    foreach pin $pins {
+        lassign [location [sta::sta_to_db_pin $pin]] x y
+        set total_x [expr {$total_x + $x}]
+        set total_y [expr {$total_y + $y}]
+    }
+    set output [add_clock_buffer $name $master [expr {$total_x / [llength $pins]}] \
+        [expr {$total_y / [llength $pins]}] $input]
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        $iterm disconnect
+        $iterm connect $output
+    }
+}
+
+set facing_groups [list \
+    [register_group {u_assembler.g_slot* u_assembler.casc_* u_cfg_ctrl.cfg_data_reg u_cfg_ctrl.cfg_shift_reg}] \
+    [register_group {u_compact.word*}]]
+set set_of [dict create]
+set by_leaf [dict create]
+foreach index {0 1} {
+    foreach pin [lindex $facing_groups $index] {
+        dict set set_of [get_full_name $pin] $index
+        dict lappend by_leaf [get_full_name [driver_of $pin]] $pin
+    }
+}
+set new_leaves 0
+dict for {leaf pins} $by_leaf {
+    set cell [get_cells $leaf]
+    set master [get_property $cell ref_name]
+    set net [get_nets -of_objects [lindex $pins 0]]
+    set members [dict create]
+    foreach pin $pins {
+        dict lappend members [dict get $set_of [get_full_name $pin]] $pin
+    }
+    if {[on_branch_net $net]} {
+        dict for {index set_pins} $members {
+            move_to_new_leaf $set_pins BUFx4_ASAP7_75t_L [sta::sta_to_db_net $net] facing_leaf_$new_leaves
+            puts [format "Facing registers: %d of set %d moved off the branch net of %s to facing_leaf_%d" \
+                [llength $set_pins] $index $leaf $new_leaves]
+            incr new_leaves
+        }
+    } elseif {[dict size $members] > 1} {
+        set minority [expr {[llength [dict get $members 0]] < [llength [dict get $members 1]] ? 0 : 1}]
+        set set_pins [dict get $members $minority]
+        if {[string match ICG* $master]} {
+            set input [sta::sta_to_db_net $net]
+            set leaf_master BUFx4_ASAP7_75t_L
+        } else {
+            set input [[[sta::sta_to_db_inst $cell] findITerm A] getNet]
+            set leaf_master $master
+        }
+        move_to_new_leaf $set_pins $leaf_master $input facing_leaf_$new_leaves
+        puts [format "Facing registers: %d of set %d moved off %s, shared with the other set, to facing_leaf_%d" \
+            [llength $set_pins] $minority $leaf $new_leaves]
+        incr new_leaves
+    }
+}
+estimate_parasitics -placement
+
 set facing_index 0
 foreach {pins group_target} $facing {
     set leaves [dict create]

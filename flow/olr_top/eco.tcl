@@ -369,10 +369,24 @@ if {$misses > 0 && $setup_misses == 0 && $electrical == 0 && [llength $early_pin
         puts "ECO: [llength $swapped] cells moved to RVT, no net rerouted"
         exit 0
     }
-    puts "ECO: [llength $swapped] cells moved to RVT leave $left modes with a miss; they go back, and the repair below runs"
-    foreach name $swapped {
-        set cell [get_cells $name]
-        replace_cell $cell [regsub {_R$} [get_property $cell ref_name] _L]
+    # The swaps stay where setup still holds in both modes, so that the buffer repair below takes only the
+    # misses that they leave: in run 25, 122 hold buffers put 3,351 nets into the reroute.
+    set setup_left 0
+    foreach mode {func shift} {
+        read_constraints constraints/olr_top.$mode.sdc
+        if {[worst SS max] < 0} {
+            incr setup_left
+        }
+    }
+    read_constraints constraints/olr_top.func.sdc
+    if {$setup_left > 0} {
+        puts "ECO: [llength $swapped] cells moved to RVT leave a setup miss; they go back, and the repair below runs"
+        foreach name $swapped {
+            set cell [get_cells $name]
+            replace_cell $cell [regsub {_R$} [get_property $cell ref_name] _L]
+        }
+    } else {
+        puts "ECO: [llength $swapped] cells moved to RVT leave $left modes with a hold miss; they stay, and the repair below takes the rest"
     }
 }
 

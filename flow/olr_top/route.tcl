@@ -86,6 +86,16 @@ repair_timing -setup -setup_margin 10 -sequence sizeup,swap,vt_swap
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
+
+# A net that the repair creates is laid by the incremental route that ends it, after its slew was judged. In run
+# 25 one such net, from a BUFx24 slew buffer to a side-channel register, got 336 um of M2 along the strip's bottom
+# and 531 ps of slew at SS after extraction, against the 320 ps limit. So slew and capacitance are repaired again
+# on the final global routes, with the same margins.
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion
+estimate_parasitics -global_routing
 set grt_slack [dict create]
 foreach corner {SS FF} {
     dict set grt_slack setup_wns_ps_$corner [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]]
