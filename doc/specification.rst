@@ -471,6 +471,16 @@ The totals add up: 245 + 350 = 595 ps, and 20 ps between tile pins plus 80 ps in
   and had about 350 ps of setup slack at SS in run 19, so the lead takes the place of hold delay on every
   address, data and enable input, and the read paths gain it. The lead rests on the kit's typical-only SRAM
   model with the sign-off's 10% derate, so it is an estimate.
+- E0's lead over E3 inside the tile is set by one delay cell in front of the E3 clock gate, chosen among ten
+  buffer sizes and flavours for the most room inside 10 to 20 ps at SS and at FF together; a second cell goes in
+  front of it only where no single cell lands inside the window. A lead made of cell delay is about 1.5 times
+  longer at SS than at FF, so no choice leaves much more than 2 ps of room at both ends together. Release 1.0's
+  pair of cells, fastest sizes included, led by 23.2 ps at SS on release 1.1's tile (run 21); one BUFx4_SL leads
+  by 19.2 ps at SS, 14.8 ps at TT and 12.5 ps at FF (run 26).
+- Each top register that faces a tile has a clock leaf of its own set: a leaf that drove registers of both
+  facing sets could be sized for only one of the two tile levels, and a register hung straight on a branch
+  buffer arrives a leaf's delay early. The tree stage moves such registers to a new leaf beside the old one
+  before it sizes the facing leaves.
 
 Hold between neighbouring tiles rests on this balance and on the split of the boundary's hold margin between
 the two tiles (section Tile port budgets). The E0 to E3 coordinate path loses the 10 to 20 ps of E0's lead inside
