@@ -533,6 +533,11 @@ set gate_cells {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP
 # A branch net is one that the tree builder drives from a buffer above its leaves (clkbuf_ without leaf_ in
 # its name), or any net that also feeds clock buffers, gates, tiles or SRAMs, where the driver is not a leaf.
 # A leaf that feeds a clock gate's delay cells besides its flops stays a leaf.
+# A move off a branch net adds a buffer's delay, so it helps only registers that are early there. In run 27 the
+# tree stage moved three groups of ten or eleven assembler registers off branch nets of the slot clocks, where
+# they had been within the assembler's spread, and the global routes put them up to 41.6 ps after tile 0's E0.
+# So a new leaf on a branch net is sized for its set's target at once, and it stays only if it brings the
+# registers' mean arrival nearer to that target than the branch net had them; otherwise the registers go back.
 proc on_branch_net {net} {
     set driver [get_full_name [driver_of [lindex [get_pins -of_objects $net -filter "direction == input"] 0]]]
     if {[string match clkbuf_leaf_* $driver]} {
@@ -562,6 +567,22 @@ proc move_to_new_leaf {pins master input name} {
         $iterm disconnect
         $iterm connect $output
     }
+    return $output
+}
+
+# Takes a new leaf out again: its registers go back on the input net, and the buffer and its net are removed.
+proc remove_new_leaf {pins name input} {
+    set inst [$::block findInst $name]
+    set output [[$inst findITerm Y] getNet]
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        $iterm disconnect
+        $iterm connect $input
+    }
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
 }
 
 set facing_groups [list \
@@ -586,10 +607,26 @@ dict for {leaf pins} $by_leaf {
     }
     if {[on_branch_net $net]} {
         dict for {index set_pins} $members {
-            move_to_new_leaf $set_pins BUFx4_ASAP7_75t_L [sta::sta_to_db_net $net] facing_leaf_$new_leaves
-            puts [format "Facing registers: %d of set %d moved off the branch net of %s to facing_leaf_%d" \
-                [llength $set_pins] $index $leaf $new_leaves]
-            incr new_leaves
+            set target [lindex $facing [expr {2 * $index + 1}]]
+            set input [sta::sta_to_db_net $net]
+            estimate_parasitics -placement
+            set before [arrival $set_pins]
+            set name facing_leaf_$new_leaves
+            move_to_new_leaf $set_pins BUFx4_ASAP7_75t_L $input $name
+            estimate_parasitics -placement
+            size_for_arrival [get_cells $name] $set_pins $target $buffer_cells
+            set after [arrival $set_pins]
+            if {abs($after - $target) < abs($before - $target)} {
+                puts [format "Facing registers: %d of set %d moved off the branch net of %s to %s, %.1f ps from\
+                    the target there, %.1f ps on the new leaf" [llength $set_pins] $index $leaf $name \
+                    [expr {$before - $target}] [expr {$after - $target}]]
+                incr new_leaves
+            } else {
+                remove_new_leaf $set_pins $name $input
+                puts [format "Facing registers: %d of set %d stay on the branch net of %s, %.1f ps from the target\
+                    there, %.1f ps on a leaf of their own" [llength $set_pins] $index $leaf \
+                    [expr {$before - $target}] [expr {$after - $target}]]
+            }
         }
     } elseif {[dict size $members] > 1} {
         set minority [expr {[llength [dict get $members 0]] < [llength [dict get $members 1]] ? 0 : 1}]
