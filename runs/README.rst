@@ -36,6 +36,10 @@ run  level      commit      stage reached    WNS ps     TNS ps      hold ps    o
 23   both       f2285c6     tile tree        --         --          --         --        --     --         22-closing-attempts
 24   olr_tile   --          clock tree       --         --          --         --        --     --         22-closing-attempts
 25   olr_top    5d37ad4     ECO (stopped)    +107.9     0           -13.6      0         0      --         23-top-link-pins
+26   olr_tile   b057ec8     GDS, sign-off    +81.9      0           +5.6       0         0      2,936.2    24-tile-lead-facing-leaves
+27   olr_top    b057ec8     global route     -30.0      --          -2.1       0         --     --         24-tile-lead-facing-leaves
+28   both       b057ec8     top routing      --         --          --         --        --     --         24-tile-lead-facing-leaves
+29   both       010d083     make signoff     +126.9     0           +2.1       0         0      4,164.2    25-release-1.1-top-routed
 ===  =========  ==========  ===============  =========  ==========  =========  ========  =====  =========  ===============
 
 Area is the standard-cell area without taps and fill (the tile's row 01 is before scan insertion). Run 13 ran
@@ -56,3 +60,8 @@ of afcddda, whose tile signed off and whose top was stopped in the tree stage. R
 routing once its tree stage showed the same E3 delay cells as before. Run 24 was an uncommitted tree-stage trial of the tile's E3 delay cells, stopped and not kept. Run 25 took the top of
 5d37ad4 with run 21's tile through detailed routing (clean) into the ECO stage, whose reroute had not finished
 when the session ended (slack and hold extracted before the ECO stage).
+
+Runs 26 to 28 ran on a machine that was then shut down, and their builds were lost (their record keeps the
+figures written down while they ran). Run 29 is ``make signoff`` in a clone of a8e03b1 brought to 010d083
+before the top's tree stage ran again; both levels are routed, the tile signs off and the top fails only the
+record check and its own clock report (one compaction register 25.2 ps early).
