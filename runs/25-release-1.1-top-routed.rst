@@ -35,7 +35,10 @@ model against flat                 21.3 SS / 15.6 FF      within 25 ps, 0 apart
 
 The tree stage of 010d083 left the three slot-clock groups of assembler registers on their branch nets (5.3 to
 5.8 ps from the target there, 23.9 to 24.6 ps on a leaf of their own), and the assembler set came out within
-6.8 ps of tile 0's E0. ``u_compact.word_valid_reg`` was again not taken off its net: the rule does not see the
-net it hangs on as a branch net, and the cause was not found in this session. It is the next fix.
+6.8 ps of tile 0's E0. ``u_compact.word_valid_reg`` was again not taken off its net. Read on run 29's final database, it hangs on
+``clknet_2_2_0_clock_east_flops_net`` with nine compaction entry-select flops and a dummy load, driven by the
+level-2 branch buffer ``clkbuf_2_2_0``: no load is a clock cell, so the rule took the net for a leaf. The tree
+stage now marks a net driven by any ``clkbuf_`` buffer other than a leaf as a branch net; that change has not
+been run.
 
 Layout pictures: ``runs/top_final.png`` and ``runs/tile_final.png`` (run 29).

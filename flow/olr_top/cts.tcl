@@ -543,6 +543,12 @@ proc on_branch_net {net} {
     if {[string match clkbuf_leaf_* $driver]} {
         return 0
     }
+    # Run 29: u_compact.word_valid_reg hung with nine other flops and a dummy load on clknet_2_2_0 of the east
+    # cluster, driven by the branch buffer clkbuf_2_2_0, and came out 25.2 ps early; no load there is a clock
+    # cell, so the driver's name alone marks the net.
+    if {[string match clkbuf_* $driver]} {
+        return 1
+    }
     foreach load [get_pins -of_objects $net -filter "direction == input"] {
         set master [get_property [get_cells -of_objects $load] ref_name]
         if {[regexp {^(BUF|HB|ICG)} $master] || [string match fakeram* $master] || $master eq "olr_tile"} {
