@@ -46,6 +46,9 @@ top_function=$!
 
 step fourstate tests/fourstate/run.sh rtl build/ci/fourstate
 
+# FORMAL CHECKS OF THE TOP'S SURVIVING MUTANTS
+step formal tests/formal/run.sh build/ci/formal
+
 # TILE THROUGH PLACEMENT
 step tile_place make olr_tile-place
 step tile_early signoff run signoff/olr_tile.toml --early build/olr_tile/4_place.odb --out build/ci/tile_early
