@@ -40,6 +40,7 @@ run  level      commit      stage reached    WNS ps     TNS ps      hold ps    o
 27   olr_top    b057ec8     global route     -30.0      --          -2.1       0         --     --         24-tile-lead-facing-leaves
 28   both       b057ec8     top routing      --         --          --         --        --     --         24-tile-lead-facing-leaves
 29   both       010d083     make signoff     +126.9     0           +2.1       0         0      4,164.2    25-release-1.1-top-routed
+30   both       1dc1cb0     top ECO          +128.6     0           -4.6       0         0      --         26-release-1.1-eco-reroute
 ===  =========  ==========  ===============  =========  ==========  =========  ========  =====  =========  ===============
 
 Area is the standard-cell area without taps and fill (the tile's row 01 is before scan insertion). Run 13 ran
@@ -65,3 +66,7 @@ Runs 26 to 28 ran on a machine that was then shut down, and their builds were lo
 figures written down while they ran). Run 29 is ``make signoff`` in a clone of a8e03b1 brought to 010d083
 before the top's tree stage ran again; both levels are routed, the tile signs off and the top fails only the
 record check and its own clock report (one compaction register 25.2 ps early).
+
+Run 30 is ``make signoff`` on a clean clone of 1dc1cb0 on a new host. The tile signed off with run 29's figures;
+the top's ECO stage stopped on DRT-1231 in its reroute after one hold buffer, so the row gives the top's
+extracted slacks before the ECO stage.
