@@ -260,8 +260,19 @@ for {set round 0} {$round < 40} {incr round} {
         replace_cell $sta_cell $master
         continue
     }
-    incr facing_swaps
     set after [facing_offsets]
+    # A swap that leaves the register farther from its target is undone. In run 30 an HB4xp67 delay cell above
+    # 51 east-cluster registers took u_compact.word_valid_reg from 9.2 ps early to 27.8 ps late, and the three
+    # swaps that pulled it back moved the other 50 registers' clock as well, so hold at FF fell from -4.6 ps to
+    # -11.7 ps and the stage needed a buffer and a reroute.
+    if {abs([dict get $after $worst]) >= abs([dict get $offsets $worst])} {
+        replace_cell $sta_cell $master
+        puts [format "Facing registers: %s to %s above %d flops would take %s from %.1f to %.1f ps, undone" \
+            $name [regsub {_L$} $master [expr {$early ? "_R" : "_SL"}]] [llength $sinks] $worst \
+            [dict get $offsets $worst] [dict get $after $worst]]
+        continue
+    }
+    incr facing_swaps
     puts [format "Facing registers: %s to %s above %d flops, %s from %.1f to %.1f ps" $name \
         [get_property $sta_cell ref_name] [llength $sinks] $worst [dict get $offsets $worst] [dict get $after $worst]]
 }
