@@ -196,8 +196,10 @@ own-checks:
 # Figures of both levels for a run record (power split, cells, hold buffers by class, threshold voltages, area),
 # and the sha256 of every stage's DEF and netlist, from a finished make signoff.
 .PHONY: release-figures stage-hashes
+# release_figures.py refuses an output folder inside build/, so the figures go beside it.
+FIGURES_DIR ?= figures
 release-figures:
-	python3 flow/release_figures.py build build/figures
+	python3 flow/release_figures.py build $(FIGURES_DIR)
 
 stage-hashes:
 	flow/stage_hashes.sh build build/stage_hashes

@@ -199,7 +199,7 @@ Release 1.1 moves most of the tile boundary's hold margin from the receiving til
 outputs (Filefish-OLR specification, section Tile port budgets). The new split was read against the
 specification and the integration notes alone, by working each boundary at FF in func and shift. R1 is the
 change itself, and R2 to R7 are the faults and gaps that reading found. R8 is the top's SRAM clock lead of the same
-release.
+release, and R9 the placement and trim of the registers that face the end tiles.
 
 .. list-table::
    :header-rows: 1
@@ -217,8 +217,9 @@ release.
      - Output minimum delay -35 ps and input minimum delay 0 ps in the tile's constraints and its sign-off
        budgets. The tile's own sign-off holds every output to the 43 ps, and the top's clock report holds the
        pins to 20 ps.
-     - the tile's sign-off in run 22 (output and input hold at SS and FF, func and shift). The top's clock
-       report and flat timing have not yet run on a release 1.1 top, none of which is finished yet (runs 21 and 25).
+     - the tile's sign-off in runs 22 and 30 (output and input hold at SS and FF, func and shift); the top's
+       clock report (tile pins within 16.2 ps at SS) and flat timing (tile to tile hold +56.1 ps at FF, func and
+       shift) in run 31
    * - R2
      - Assembler to tile 0, FF, func (``casc_in*``) and shift (``scan_in*`` and ``cfg_in_*`` from the top's west
        logic). With the assembler allowed 15 ps before tile 0's port flops and 19 ps of OCV, its clock-to-output
@@ -226,20 +227,22 @@ release.
      - medium
      - The top times the whole path through tile 0's FF view and repairs its own side. The delay cells this
        takes are counted among the top's hold buffers (tile-facing class).
-     - not yet covered: no release 1.1 top is finished (runs 21 and 25)
+     - the top's sign-off and flat timing in run 31 (top to tile hold +39.0 ps at FF, func and shift)
    * - R3
      - Tile 7 to the compaction register, FF. With tile 7's outputs at the 43 ps floor and the compaction
        register up to 15 ps after the E3 level, the margin falls to about 0 less the flop's hold time.
      - medium
      - Unchanged by this release, since the tile's outputs keep their own clock-to-output. The top's sign-off
        times the path through tile 7's view, and flat timing times it on the real tile.
-     - not yet covered: no release 1.1 top is finished (runs 21 and 25)
+     - flat timing in run 31 (tile to top hold +3.7 ps at FF, func and shift; compaction registers within
+       9.2 ps of tile 7's E3 level)
    * - R4
      - ``rst_n`` is driven by a top register under each tile, which no output contract covered, and the tile
        input now brings 8 ps instead of 40.
      - low
      - The reset registers are timed by the top against each tile's view and repaired at the top.
-     - not yet covered: no release 1.1 top is finished (runs 21 and 25)
+     - the top's sign-off and flat timing in run 31 (``rst_n`` is the largest model difference, 18.0 ps at SS,
+       with the model pessimistic)
    * - R5
      - The OCV term rested on an unstated "380 ps of unshared clock". Read as 236 ps a side, the margin is -0.7
        ps.
@@ -260,7 +263,7 @@ release.
      - medium
      - The tile is rebuilt on the split and the top, flat timing and the model comparison are run again on its
        views.
-     - the tile only (run 22). Flat timing and the model comparison wait for a routed release 1.1 top.
+     - the tile (runs 22 and 30) and flat timing with the model comparison on the release 1.1 top (run 31)
    * - R8
      - The SRAM clock pins lead their feeder flops by 45 ps at SS. A lead larger than an SRAM input's setup slack
        at SS (about 350 ps in run 19) would break setup on the writes, and a pin hung high in the tree far from
@@ -268,8 +271,18 @@ release.
      - medium
      - The buffer climbs at most two levels and keeps the earliest level tried. The top's clock report holds
        every SRAM pin to a lead of 10 to 80 ps at SS, TT and FF.
-     - run 21's tree stage: 25.9 to 44.0 ps at SS (nominal). The clock report waits for a routed release 1.1
-       top.
+     - the top's clock report in run 31: 31.6 to 42.1 ps at SS, 22.2 to 33.3 ps at TT and 17.1 to 29.1 ps
+       at FF
+   * - R9
+     - A facing register hung on a branch net beside clock buffers (``u_compact.word_valid_reg``, 25.2 ps early
+       in run 29), and the ECO stage's trim of it could swap a delay cell above 50 other registers, overshoot to
+       27.8 ps late and pull back with swaps higher up, which moved the others' clock and took hold at FF to
+       -11.7 ps (run 30).
+     - medium
+     - The tree stage takes such a register to a leaf of its own when that brings it nearer its target, and
+       the ECO stage undoes any trim that leaves the register farther from its target.
+     - run 31: compaction registers within 8.5 ps at SS and 9.2 ps at FF, hold +2.0 ps at FF with 20 cells
+       moved to RVT and no reroute
 
 Checks that found no fault
 --------------------------

@@ -19,10 +19,11 @@ The views of release 1.0 come from run 19, ``make signoff`` on a clean clone of 
 (``runs/19-make-signoff-closing.rst``); ``make views`` on that build wrote 22 files. Run 19 repeated run 18's
 databases, so the figures below, which name run 18, hold for it unchanged.
 
-Release 1.1 changes the tile's port budgets and the hold contract between neighbours (below), and the tile
-built on them is signed off (run 22), but no release 1.1 top has been routed yet, so no release 1.1 views are
-delivered. Release 1.0's tile views were written with the earlier budgets (inputs -32 to 525 ps, outputs 0 to
-525 ps), and a top built on them keeps release 1.0's contract.
+Release 1.1 changes the tile's port budgets and the hold contract between neighbours (below). Both of its
+levels pass the sign-off on run 31's build, whose figures the notes below give, but its closing run on a clean
+clone of the release commit has not been made, so no release 1.1 views are delivered yet. Release 1.0's tile
+views were written with the earlier budgets (inputs -32 to 525 ps, outputs 0 to 525 ps), and a top built on
+them keeps release 1.0's contract.
 
 ================================ ==========================================================================
 file in build/views              content
@@ -49,10 +50,10 @@ applies its uncertainty and derates to the delay arcs only.
 
 How far the models lie from flat timing: ``tests/flat/run.sh`` times the whole top flat (eight tile netlists with
 their SPEF inside the top's) and with the views, with the sign-off's uncertainty and 5% OCV, and compares every
-boundary pin's setup and hold slack, 10,596 slacks in all. On run 18 the largest difference is 21.3 ps at SS
-(``u_tile_4/casc_in_update``, hold, model pessimistic) and 15.6 ps at FF, in func and shift, against a limit of
-25 ps. Flat timing has no boundary miss: the worst boundary hold is +5.7 ps at FF (``u_tile_7/casc_out[336]``
-into the compaction register) and the worst boundary setup +295.5 ps at SS.
+boundary pin's setup and hold slack, 10,596 slacks in all. On run 31 the largest difference is 18.0 ps at SS
+(``u_tile_2/rst_n``, hold, model pessimistic) and 13.7 ps at FF, in func and shift, against a limit of 25 ps.
+Flat timing has no boundary miss: the worst boundary hold at FF is +56.1 ps between tiles, +39.0 ps from the
+top into a tile and +3.7 ps from a tile into the top, and the worst boundary setup is +283.5 ps at SS.
 
 Using the tile
 --------------
@@ -63,24 +64,24 @@ Using the tile
 - The channels carry only the straight partner wires on M4 and M6 and the power straps. Keep standard cells out
   of them.
 - Drive ``core_clk`` with matched insertion to every copy: the tile pins must agree within 20 ps, because the
-  boundary hold margin is shared between the two neighbours (below). The top of run 18 matches its eight pins
-  within 9.1 ps at SS, 8.7 ps at TT and 8.1 ps at FF.
+  boundary hold margin is shared between the two neighbours (below). The top of run 31 matches its eight pins
+  within 16.2 ps at SS and 14.2 ps at FF.
 - The tile's own insertion, from its clock pin to its flops, on the routed tile with its SPEF, with a 20 ps
   clock slew at the pin and no derates, as the top's tree stage and clock report take it
-  (``build/olr_top/reports/tile_insertion_*.txt``, run 18, the same as run 11):
+  (``build/olr_top/reports/tile_insertion_*.txt``, release 1.1's tile, run 30):
 
   ======  ==========  ==========  =======  ==========  ==========  ==========  ============
   corner  earliest    latest      spread   mean        E0 mean     E3 mean     port flops
   ======  ==========  ==========  =======  ==========  ==========  ==========  ============
-  SS      183.0 ps    211.9 ps    28.9 ps  198.5 ps    190.4 ps    208.3 ps    199.4 ps
-  TT      136.4 ps    161.9 ps    25.5 ps  149.0 ps    143.2 ps    157.4 ps    150.3 ps
-  FF      109.0 ps    133.5 ps    24.5 ps  120.5 ps    116.0 ps    128.1 ps    122.0 ps
+  SS      181.4 ps    209.1 ps    27.7 ps  196.2 ps    185.0 ps    204.7 ps    194.9 ps
+  TT      136.0 ps    160.6 ps    24.6 ps  147.6 ps    139.6 ps    154.7 ps    147.1 ps
+  FF      109.6 ps    132.8 ps    23.2 ps  119.6 ps    113.3 ps    125.9 ps    119.6 ps
   ======  ==========  ==========  =======  ==========  ==========  ==========  ============
 
   The tile's own clock report, which drives the clock port through the constraints' driving cell, gives
-  233.8 ps to the latest flop and 27.4 ps of skew at SS (run 18). Registers that face a tile should be clocked at the
-  tile pin's arrival plus the E0 mean (west side) or the E3 mean (east side); the top's facing registers are
-  within 9.1 ps (assembler) and 13.5 ps (compaction register) of that at SS, run 18.
+  230.8 ps to the latest flop and 27.1 ps of skew at SS (run 30). Registers that face a tile should be clocked at
+  the tile pin's arrival plus the E0 mean (west side) or the E3 mean (east side); the top's facing registers are
+  within 6.5 ps (assembler) and 8.5 ps (compaction) of that at SS and 6.6 and 9.2 ps at FF, run 31.
 - Port budgets (Filefish-OLR specification, section Tile port budgets): every input is constrained from 0 to
   525 ps and every output from -35 to 525 ps, counted from the tile's mean clock arrival, with 8 and 30 ps of
   uncertainty for hold and setup.
@@ -105,8 +106,10 @@ Power
 The tile's grid is M1/M2 rails with M5/M6 straps; its VDD and VSS pins are the M6 straps. The top reaches them
 with M7 straps and an M8/M9 mesh. Static IR drop is shared out between the levels: 0.5% inside the tile,
 measured from the tile's own pins (0.13% on VDD and 0.15% on VSS, run 18), and 1.5% at the top, from the bump
-points listed in the top's sign-off configuration (1.15% on VDD and 1.20% on VSS, run 18). The worst top drop sits at a clock buffer of the west cluster. Power on the workload at
-TT is 2.98 mW a tile and 53.65 mW for the top with its tiles and SRAMs (run 18).
+points listed in the top's sign-off configuration (1.15% on VDD and 1.20% on VSS, run 18; 0.91% on the worse
+rail in release 1.1, run 31). The worst top drop sits at a clock buffer of the west cluster. Power on the
+workload at TT is 2.98 mW a tile and 53.65 mW for the top with its tiles and SRAMs (run 18), and 2.19 mW a tile
+and 35.07 mW for the top in release 1.1 (runs 30 and 31, each SRAM counted once).
 
 Release 1.0's top power counted each SRAM twice, with the internal and leakage power of the kit's abstract
 model (about 2.9 mW an SRAM on the workload) and the planned 3 mW on top of it; counted once, from its Liberty,
