@@ -23,8 +23,8 @@ Top tree stage
         -13.8 ps from the target there, 7.6 ps on the new leaf
     Facing registers: 580 flops on 66 leaves at 389.6 ps against 387.4 ps
 
-The rule now also tries the assembler's slot-clock subnets (``clkbuf_3_*``), 75 of them. Every group stayed on its
-net (4.5 to 7.8 ps from tile 0's E0 level there, 22.8 to 27.2 ps on a leaf of its own), as in run 29, at a cost
+The rule now also tries the assembler's slot-clock subnets (``clkbuf_3_*``), 64 of them. Every group stayed on its
+net (2.9 to 9.9 ps from tile 0's E0 level there, 21.1 to 30.1 ps on a leaf of its own), as in run 29, at a cost
 of about 20 minutes of tree-stage time. The tree stage inserted 555 hold buffers (run 29: 556).
 
 Routing
