@@ -642,8 +642,8 @@ flops, the class selects, clock gates and buffers. The first synthesis measured 
 buffers has 22,441 cells and 2,833 um2 (run 02). SAT = 31 comes nearest to the plan, so it stays. With the clock
 tree, hold buffers and repair the routed tile has 26,392 cells and 3,162 um2 (run 11, repeated by run 18), so we
 corrected the planned tile size to about 26,400 cells for release 1.0. Release 1.1's hold split and delay cells
-take it to 23,482 cells and 2,934 um2 of cells (run 22), and we correct the planned tile size to about 23,500
-cells.
+take it to 23,482 cells and 2,934 um2 of cells (run 22), and 23,468 cells and 2,936 um2 with the E3 delay cell
+(run 30), so we correct the planned tile size to about 23,500 cells.
 
 The top's flops:
 
@@ -669,8 +669,9 @@ The plan put the top's logic at about 16,000 cells, the 1,024-bit crossbar being
 18,173 cells and placement 19,332 (run 05b), and the routed top, with its clock tree, its delay cells and the
 tree stage's hold buffers, has 23,069 (run 18; 26,895 in run 14, before the scan chains were reordered by clock
 leaf and the tree stage's hold buffers fell from 3,352 to 1,294). The whole engine is therefore about
-8 x 26,392 + 23,069 = 234,000 cells, close to the planned 240,000, and we correct the planned top size to about
-23,000 cells.
+8 x 26,392 + 23,069 = 234,000 cells, close to the planned 240,000, and we corrected the planned top size to about
+23,000 cells for release 1.0. Release 1.1 routes the top with 21,759 cells (run 31), so the engine is about
+8 x 23,468 + 21,759 = 209,500 cells, and we correct the planned top size to about 21,800 cells.
 
 Sizing parameter SAT
 --------------------
