@@ -195,7 +195,7 @@ own-checks:
 # RELEASE RECORD
 # Figures of both levels for a run record (power split, cells, hold buffers by class, threshold voltages, area),
 # and the sha256 of every stage's DEF and netlist, from a finished make signoff.
-.PHONY: release-figures stage-hashes
+.PHONY: release-figures stage-hashes worst-paths
 # release_figures.py refuses an output folder inside build/, so the figures go beside it.
 FIGURES_DIR ?= figures
 release-figures:
@@ -203,3 +203,9 @@ release-figures:
 
 stage-hashes:
 	flow/stage_hashes.sh build build/stage_hashes
+
+# The worst setup and hold path of each mode and corner, from the last sign-off run of each level.
+worst-paths:
+	mkdir -p $(FIGURES_DIR)
+	flow/worst_paths.sh build/signoff_tile $(FIGURES_DIR)/worst_paths_olr_tile.txt
+	flow/worst_paths.sh build/signoff_top $(FIGURES_DIR)/worst_paths_olr_top.txt
