@@ -219,7 +219,7 @@ release, and R9 the placement and trim of the registers that face the end tiles.
        pins to 20 ps.
      - the tile's sign-off in runs 22 and 30 (output and input hold at SS and FF, func and shift); the top's
        clock report (tile pins within 16.2 ps at SS) and flat timing (tile to tile hold +56.1 ps at FF, func and
-       shift) in run 31
+       shift) in runs 31 and 32
    * - R2
      - Assembler to tile 0, FF, func (``casc_in*``) and shift (``scan_in*`` and ``cfg_in_*`` from the top's west
        logic). With the assembler allowed 15 ps before tile 0's port flops and 19 ps of OCV, its clock-to-output
@@ -227,21 +227,21 @@ release, and R9 the placement and trim of the registers that face the end tiles.
      - medium
      - The top times the whole path through tile 0's FF view and repairs its own side. The delay cells this
        takes are counted among the top's hold buffers (tile-facing class).
-     - the top's sign-off and flat timing in run 31 (top to tile hold +39.0 ps at FF, func and shift)
+     - the top's sign-off and flat timing in runs 31 and 32 (top to tile hold +39.0 ps at FF, func and shift)
    * - R3
      - Tile 7 to the compaction register, FF. With tile 7's outputs at the 43 ps floor and the compaction
        register up to 15 ps after the E3 level, the margin falls to about 0 less the flop's hold time.
      - medium
      - Unchanged by this release, since the tile's outputs keep their own clock-to-output. The top's sign-off
        times the path through tile 7's view, and flat timing times it on the real tile.
-     - flat timing in run 31 (tile to top hold +3.7 ps at FF, func and shift; compaction registers within
+     - flat timing in runs 31 and 32 (tile to top hold +3.7 ps at FF, func and shift; compaction registers within
        9.2 ps of tile 7's E3 level)
    * - R4
      - ``rst_n`` is driven by a top register under each tile, which no output contract covered, and the tile
        input now brings 8 ps instead of 40.
      - low
      - The reset registers are timed by the top against each tile's view and repaired at the top.
-     - the top's sign-off and flat timing in run 31 (``rst_n`` is the largest model difference, 18.0 ps at SS,
+     - the top's sign-off and flat timing in runs 31 and 32 (``rst_n`` is the largest model difference, 18.0 ps at SS,
        with the model pessimistic)
    * - R5
      - The OCV term rested on an unstated "380 ps of unshared clock". Read as 236 ps a side, the margin is -0.7
@@ -263,7 +263,7 @@ release, and R9 the placement and trim of the registers that face the end tiles.
      - medium
      - The tile is rebuilt on the split and the top, flat timing and the model comparison are run again on its
        views.
-     - the tile (runs 22 and 30) and flat timing with the model comparison on the release 1.1 top (run 31)
+     - the tile (runs 22 and 30) and flat timing with the model comparison on the release 1.1 top (runs 31 and 32)
    * - R8
      - The SRAM clock pins lead their feeder flops by 45 ps at SS. A lead larger than an SRAM input's setup slack
        at SS (about 350 ps in run 19) would break setup on the writes, and a pin hung high in the tree far from
@@ -271,7 +271,7 @@ release, and R9 the placement and trim of the registers that face the end tiles.
      - medium
      - The buffer climbs at most two levels and keeps the earliest level tried. The top's clock report holds
        every SRAM pin to a lead of 10 to 80 ps at SS, TT and FF.
-     - the top's clock report in run 31: 31.6 to 42.1 ps at SS, 22.2 to 33.3 ps at TT and 17.1 to 29.1 ps
+     - the top's clock report in runs 31 and 32: 31.6 to 42.1 ps at SS, 22.2 to 33.3 ps at TT and 17.1 to 29.1 ps
        at FF
    * - R9
      - A facing register hung on a branch net beside clock buffers (``u_compact.word_valid_reg``, 25.2 ps early
@@ -281,7 +281,7 @@ release, and R9 the placement and trim of the registers that face the end tiles.
      - medium
      - The tree stage takes such a register to a leaf of its own when that brings it nearer its target, and
        the ECO stage undoes any trim that leaves the register farther from its target.
-     - run 31: compaction registers within 8.5 ps at SS and 9.2 ps at FF, hold +2.0 ps at FF with 20 cells
+     - runs 31 and 32: compaction registers within 8.5 ps at SS and 9.2 ps at FF, hold +2.0 ps at FF with 20 cells
        moved to RVT and no reroute
 
 Checks that found no fault

@@ -19,9 +19,11 @@ The views of release 1.0 come from run 19, ``make signoff`` on a clean clone of 
 (``runs/19-make-signoff-closing.rst``); ``make views`` on that build wrote 22 files. Run 19 repeated run 18's
 databases, so the figures below, which name run 18, hold for it unchanged.
 
-Release 1.1 changes the tile's port budgets and the hold contract between neighbours (below). Both of its
-levels pass the sign-off on run 31's build, whose figures the notes below give, but its closing run on a clean
-clone of the release commit has not been made, so no release 1.1 views are delivered yet. Release 1.0's tile
+Release 1.1 changes the tile's port budgets and the hold contract between neighbours (below). Its views come
+from run 32, ``make signoff`` on a clean clone of the release commit c431707
+(``runs/28-release-1.1-closing.rst``); ``make views`` on that build, with the clone at c431707, wrote 22 files.
+Run 32's figures equal those of run 31, which the notes below name (run 32 repeated run 30's databases up to
+the top's routing and run 31's from there, on another host). Release 1.0's tile
 views were written with the earlier budgets (inputs -32 to 525 ps, outputs 0 to 525 ps), and a top built on
 them keeps release 1.0's contract.
 

@@ -42,6 +42,7 @@ run  level      commit      stage reached    WNS ps     TNS ps      hold ps    o
 29   both       010d083     make signoff     +126.9     0           +2.1       0         0      4,164.2    25-release-1.1-top-routed
 30   both       1dc1cb0     top ECO          +128.6     0           -4.6       0         0      --         26-release-1.1-eco-reroute
 31   both       86e8df1     make signoff     +128.6     0           +2.0       0         0      4,163.3    27-release-1.1-signed
+32   both       c431707     make signoff     +128.6     0           +2.0       0         0      4,163.3    28-release-1.1-closing
 ===  =========  ==========  ===============  =========  ==========  =========  ========  =====  =========  ===============
 
 Area is the standard-cell area without taps and fill (the tile's row 01 is before scan insertion). Run 13 ran
@@ -71,4 +72,7 @@ record check and its own clock report (one compaction register 25.2 ps early).
 Run 30 is ``make signoff`` on a clean clone of 1dc1cb0 on a new host. The tile signed off with run 29's figures;
 the top's ECO stage stopped on DRT-1231 in its reroute after one hold buffer, so the row gives the top's
 extracted slacks before the ECO stage. Run 31 is ``make signoff`` in the same clone brought to 86e8df1, which
-changed only the top's ECO stage: both levels pass the sign-off, the top once its figures were recorded.
+changed only the top's ECO stage: both levels pass the sign-off, the top once its figures were recorded. Run 32 is
+the closing run of release 1.1: ``make signoff`` on a clean clone of c431707 on another host than runs 30 and 31, both levels SIGNOFF
+PASS with the record check, every own check passing, every stage identical to run 30's up to the top's
+routing and every figure equal to run 31's.
