@@ -132,7 +132,8 @@ Top ports
      - core_clk
      - south
      - --
-     - 0 in func, 1 in shift
+     - 0 in func, 1 in shift. test_mode may be high with scan_en low (scan capture). It then only bypasses the
+       reset synchronizers.
    * - scan_in
      - in
      - 9
@@ -178,7 +179,8 @@ Errors at the link ports set sticky bits in STATUS and never stop the engine:
      - outcome
      - bench run
    * - no marker in the first cycle of a window (marker missing, late or early)
-     - The window is stored empty (count 0, its records dropped) and MARKER_ERR of the class is set.
+     - The window is stored empty (count 0, its records dropped) and MARKER_ERR of the class is set. None of
+       its records sets OVERFLOW_ERR.
      - markers
    * - marker in any other cycle (early or late marker)
      - MARKER_ERR is set, and the marker is otherwise ignored.
@@ -222,7 +224,11 @@ is ignored.
 - A command (a one-hot write to CTRL) and a STATUS read need the core's answer. They cross to core_clk by a
   request and acknowledge handshake and hold the access phase with PREADY low until the core answers. This takes
   three or four wait states, and more when the previous command's handshake has not yet returned to idle.
-- PREADY is high only in the last cycle of a transfer, and PSLVERR only with it.
+- The core accepts a command, and samples the core bits of a STATUS read, in the sixth or seventh core_clk cycle
+  after the apb_clk edge that raises the request (the edge that ends the setup phase, once the previous handshake
+  is idle).
+- PREADY is high only in the last cycle of a transfer, and PSLVERR only with it. A transfer abandoned at an APB
+  reset can still raise PREADY, with PSEL low, before the reset reaches the block.
 - PRDATA is 0 on writes and on every transfer that ends with PSLVERR.
 
 Register map
@@ -253,8 +259,11 @@ bit     name                domain    reset   meaning
 2       LOAD_BUSY           APB       0       a load is in progress, from the completion of its LOAD transfer until
                                               its update word has left tile 7 (or its shift has passed the chain,
                                               when no update is sent)
-3       CORE_IN_RESET       APB       1       the core is in reset, or left it less than 32 core cycles ago
-4       CORE_RESET_SEEN     APB       0       sticky, set when the core enters reset
+3       CORE_IN_RESET       APB       --      the core is in reset, or left it less than 32 core cycles ago. Not
+                                              changed by an APB reset. It reads 1 after power-on because the core is
+                                              in reset then.
+4       CORE_RESET_SEEN     APB       0       sticky, set one apb_clk cycle after CORE_IN_RESET rises while the APB
+                                              block is out of reset
 11:8    MARKER_ERR          core      0       sticky, bit 8 + c for class c
 15:12   OVERFLOW_ERR        core      0       sticky, bit 12 + c for class c
 ======= =================== ========= ======= ======================================================================
@@ -301,8 +310,8 @@ Commands
 - LOAD. The core copies STEP0 to STEP7 when it accepts the command, shifts them into the tiles and applies them
   all at once. With frames running, the new steps apply from one launched crossing on, and every earlier crossing
   uses the old set. With no frame running, they apply at once. LOAD_BUSY is set from the end of the transfer
-  until the update word has left tile 7, which takes about 175 core cycles when no frames run and up to about
-  200 when they do.
+  until the update word has left tile 7, which takes 150 to 180 core cycles when no frames run and at most 210
+  when they do.
 - RUN. The core copies REF and OFFSET and arms the engine (ARMED). The run starts at the first marker of the
   reference link that arrives at least 2 core cycles after the core accepted RUN (RUNNING). The run start clears
   all stored counts, so nothing received before it reaches the lists.
@@ -361,8 +370,8 @@ Memories and counts
      - Never at the supported offsets. Below them the lists are undefined.
      - workload, buffer and markers run at the smallest supported offsets. No run uses a smaller offset.
    * - Count read and clear, and a new record, on one count entry
-     - Never at the supported offsets, because the frame reads a slot that no link is writing. At offset 0 the new
-       record's count wins.
+     - Never at the supported offsets, because the frame reads a slot that no link is writing. Below them the
+       outcome is free.
      - offset_zero, a miss: at offset 0 the RTL counts a record one cycle later than the specification's count
        timing, so a record in a window's first cycle is lost to the clear and the read returns an older count
    * - ET and quality buffer, crossings of a stopped run still in flight when a new run launches
@@ -402,8 +411,9 @@ APB writes and commands against the engine
    * - STOP while armed
      - Disarms. No frame starts and no output appears.
      - apb_errors
-   * - STOP accepted in the core cycle of the reference marker that would start the run
-     - STOP wins. The engine disarms and no run starts.
+   * - STOP accepted before frame 0's cycle 0 (port cycle T0 + 2)
+     - STOP wins. The engine disarms and no crossing appears. From frame 0's cycle 0 on, frame 0 launches and
+       drains.
      - meets
    * - RUN accepted close to a reference marker
      - The run starts at the first reference marker that arrives at least 2 core cycles after the core accepted

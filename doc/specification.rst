@@ -502,7 +502,10 @@ is an estimate.
 Threshold voltage
 -----------------
 
-- LVT is the default for logic and is used for every flop and every clock buffer.
+- LVT is the default for logic, flops and clock buffers. Besides the two uses below, cells leave it only at the
+  tile's E3 delay cell (a BUFx4_SL, section Clock plan) and in the top's ECO stage, which moves clock cells above
+  the registers facing tiles 0 and 7 to RVT or SLVT, and the cells of near-failing hold paths, flops among them,
+  to RVT.
 - SLVT goes only on critical paths, at most 32% of the cells at each level.
 - Hold buffers may use RVT cells to save area.
 
